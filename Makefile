@@ -15,7 +15,7 @@ STAMPS = $(FLOW_WORK)/stamps
 
 .DEFAULT_GOAL := all
 .PHONY: all synth floorplan place-gp place cts grt route finish bench model early signoff ci \
-	timing-place timing-cts timing-final clock-schedule check-floorplan check-floorplan-gp selftest \
+	timing-place timing-cts timing-final clock-schedule layout-image check-floorplan check-floorplan-gp selftest \
 	check-floorplan-selftest clock-schedule-selftest clean-flow
 
 all: finish
@@ -33,7 +33,7 @@ content_hash = $(shell cat $(1) /dev/null | sha256sum | cut -c1-16)
 chain_hash = $(shell echo $(1) | sha256sum | cut -c1-16)
 
 SYNTH_HASH := $(call chain_hash,$(call content_hash,$(RTL_FILES) constraints/vcb_func.sdc constraints/vcb_flow.sdc) $(call section_hash,Design) $(call section_hash,Synthesis))
-FLOORPLAN_HASH := $(call chain_hash,$(SYNTH_HASH) $(call content_hash,flow/floorplan.tcl flow/scan_swap.tcl flow/make_tracks.tcl flow/fastroute.tcl flow/macro_place.tcl flow/tapcell.tcl flow/pdn.tcl) $(call section_hash,Floorplan))
+FLOORPLAN_HASH := $(call chain_hash,$(SYNTH_HASH) $(call content_hash,flow/floorplan.tcl flow/scan_swap.tcl flow/make_tracks.tcl flow/fastroute.tcl flow/macro_place.tcl flow/tapcell.tcl flow/pdn.tcl flow/layer_rc.tcl) $(call section_hash,Floorplan))
 PLACE_GP_HASH := $(call chain_hash,$(FLOORPLAN_HASH) $(call content_hash,flow/pins.tcl flow/scan_stitch.tcl flow/supplies.tcl) $(call section_hash,Placement))
 PLACE_HASH := $(call chain_hash,$(PLACE_GP_HASH))
 CTS_HASH := $(call chain_hash,$(PLACE_HASH) $(call content_hash,flow/cts_pre.tcl flow/cts_post.tcl flow/clock_tree.tcl flow/clock_wires.tcl flow/shift_hold.tcl constraints/vcb_shift.sdc) $(call section_hash,Clock tree))
@@ -101,6 +101,11 @@ clock-schedule: cts
 	$(ORFS) RUN_SCRIPT=$(CURDIR)/scripts/clock_schedule.tcl VCB_STAGE=$(SCHEDULE_STAGE) \
 		VCB_CONFIG=flow/config.mk RUN_LOG_NAME_STEM=clock_schedule_$(SCHEDULE_STAGE) run
 
+# The README's picture of the routed design
+layout-image: finish
+	QT_QPA_PLATFORM=offscreen VCB_ODB=$(RESULTS)/6_final.odb VCB_IMAGE=doc/layout.png \
+		openroad -no_init -exit scripts/layout_image.tcl
+
 CHECK_FLOORPLAN = VCB_CONFIG=flow/config.mk VCB_FLOORPLAN=$(RESULTS)/2_1_floorplan.odb \
 	openroad -no_init -exit scripts/check_floorplan.tcl
 
@@ -137,18 +142,17 @@ check-floorplan-selftest: place-gp
 	@grep -q "^FAIL  $(FAULT_LINE_supply)" $(SELFTEST)/supply.log
 	@echo "check-floorplan fails on each of: $(PLACED_FAULTS)"
 
-# The schedule check must fail on a tree with one SRAM clock pin moved to the
-# clock port's net
+# The schedule check must fail on a tree with one SRAM clocked late
 clock-schedule-selftest: cts
 	@mkdir -p $(SELFTEST)
-	$(ORFS) RUN_SCRIPT=$(CURDIR)/tests/cases/clock_sram_on_port.tcl RUN_LOG_NAME_STEM=selftest_clock run \
-		> $(SELFTEST)/clock_sram_on_port.make.log 2>&1
+	$(ORFS) RUN_SCRIPT=$(CURDIR)/tests/cases/clock_sram_late.tcl RUN_LOG_NAME_STEM=selftest_clock run \
+		> $(SELFTEST)/clock_sram_late.make.log 2>&1
 	@if $(ORFS) RUN_SCRIPT=$(CURDIR)/scripts/clock_schedule.tcl VCB_STAGE=selftest_clock \
 		VCB_CONFIG=flow/config.mk RUN_LOG_NAME_STEM=selftest_schedule run > $(SELFTEST)/clock_schedule.log 2>&1; then \
-		echo "clock-schedule passed an SRAM clocked from the port"; exit 1; fi
+		echo "clock-schedule passed an SRAM clocked late"; exit 1; fi
 	@grep "^FAIL" $(SELFTEST)/clock_schedule.log
 	@grep -q "^FAIL  u_bank0.u_data.u_mem/A_CLK within" $(SELFTEST)/clock_schedule.log
-	@echo "clock-schedule fails on an SRAM clocked from the port"
+	@echo "clock-schedule fails on an SRAM clocked late"
 
 # Bench, model and sign-off
 

@@ -407,15 +407,17 @@ proc sram_input_registers {} {
 cache_registers
 set drivers [sram_input_registers]
 set mean [clock_mean clk_core slow]
+# Aim 30 ps past the mean, so that the later steps leave none before it
+set floor [expr {$mean + 0.03}]
 set late {}
 foreach sink [dict get [register_latencies slow] clk_core] {
     lassign $sink iterm latency
-    if {[[$iterm getInst] getName] in $drivers && $latency < $mean} {
+    if {[[$iterm getInst] getName] in $drivers && $latency < $floor} {
         dict lappend late [[$iterm getNet] getName] [list $iterm $latency]
     }
 }
 dict for {name members} $late {
-    set count [expr {int(ceil(($mean - [tcl::mathfunc::min {*}[lmap sink $members {lindex $sink 1}]]) / $::stage_delay))}]
+    set count [expr {int(ceil(($floor - [tcl::mathfunc::min {*}[lmap sink $members {lindex $sink 1}]]) / $::stage_delay))}]
     delay_stages [$::block findNet $name] [lmap sink $members {lindex $sink 0}] $count
 }
 estimate_parasitics -placement

@@ -40,8 +40,10 @@ export VCB_ASPECT = 1.6
 export VCB_UTILIZATION = 0.52
 export VCB_MACRO_CHANNEL = 80
 export VCB_MACRO_HALO = 20
+export VCB_QUEUE_CORRIDOR = 160
 export CORE_MARGIN = 10
 
+export LAYER_PARASITICS_FILE = flow/layer_rc.tcl
 export MACRO_PLACEMENT_TCL = flow/macro_place.tcl
 export MACRO_PLACE_HALO = $(VCB_MACRO_HALO) $(VCB_MACRO_HALO)
 export TAPCELL_TCL = flow/tapcell.tcl

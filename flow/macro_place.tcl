@@ -4,7 +4,8 @@
 #   banks 2 and 3 data   SW and SE corners, flush south, MX (pins north)
 #   code macros          at the west or east edge, a channel away from their
 #                        data macro and facing it
-#   link and free list   side by side at the centre, just north of the mid-line
+#   link and free list   side by side at the centre, just north of the mid-line,
+#                        with a corridor between them
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -73,10 +74,14 @@ foreach bank {0 1 2 3} {
     }
 }
 
+# The two queue SRAMs leave a corridor between them, since no north-south
+# route can cross them and nets from the ports and the reader to the framer
+# and the banks would otherwise go round their far ends.
 set link [find_macro RM_IHPSG13_2P_256x16_c2_bm_bist "u_qm?u_link?u_mem"]
 set free [find_macro RM_IHPSG13_2P_256x16_c2_bm_bist "u_qm?u_free?u_mem"]
 lassign [size_of $link] queue_width queue_height
 set middle_x [expr {($core_left + $core_right) / 2}]
 set queue_y [expr {($core_bottom + $core_top) / 2 + 2 * $halo}]
-place_sram $link [expr {$middle_x - $halo - $queue_width}] $queue_y R0
-place_sram $free [expr {$middle_x + $halo}] $queue_y R0
+set corridor $::env(VCB_QUEUE_CORRIDOR)
+place_sram $link [expr {$middle_x - $corridor / 2 - $queue_width}] $queue_y R0
+place_sram $free [expr {$middle_x + $corridor / 2}] $queue_y R0

@@ -17,6 +17,9 @@ if {[string match 3_* $::env(VCB_STAGE)]} {
     set_propagated_clock [all_clocks]
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $::env(RCX_RULES)
+    # The extraction reaches the timer only through a SPEF
+    write_spef $::env(OBJECTS_DIR)/$::env(VCB_STAGE)_rcx.spef
+    read_spef $::env(OBJECTS_DIR)/$::env(VCB_STAGE)_rcx.spef
 }
 
 set report $::env(REPORTS_DIR)/$::env(VCB_STAGE)_timing.rpt

@@ -20,6 +20,9 @@ if {[info exists ::env(VCB_SPEF_SLOW)]} {
 } elseif {[regexp {^(5_2|5_3|5_route|6_)} $::env(VCB_STAGE)]} {
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $::env(RCX_RULES)
+    # The extraction reaches the timer only through a SPEF
+    write_spef $::env(OBJECTS_DIR)/$::env(VCB_STAGE)_rcx.spef
+    read_spef $::env(OBJECTS_DIR)/$::env(VCB_STAGE)_rcx.spef
     set parasitics "extracted with the platform's rules"
 } else {
     source flow/clock_wires.tcl
@@ -102,7 +105,7 @@ foreach corner {slow fast} {
 }
 
 # Registers that drive SRAM inputs through buffers alone stay at or after
-# the clk_core mean
+# the clk_core mean, to the picosecond
 set block [ord::get_db_block]
 proc driver_of {net} {
     foreach iterm [$net getITerms] {
@@ -142,7 +145,7 @@ foreach inst [$block getInsts] {
 set early_drivers {}
 dict for {pin corners} [dict get $latencies clk_core] {
     if {[dict exists $sram_drivers [[[sta::sta_to_db_pin $pin] getInst] getName]] &&
-        [dict get $corners slow] * 1e9 < $figure(clk_core,slow,mean)} {
+        [dict get $corners slow] * 1e9 < $figure(clk_core,slow,mean) - 0.001} {
         lappend early_drivers [format "%s %.3f" [[[sta::sta_to_db_pin $pin] getInst] getName] [expr {[dict get $corners slow] * 1e9}]]
     }
 }
