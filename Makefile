@@ -15,8 +15,8 @@ STAMPS = $(FLOW_WORK)/stamps
 
 .DEFAULT_GOAL := all
 .PHONY: all synth floorplan place-gp place cts grt route finish bench model early signoff ci \
-	timing-place timing-cts timing-final clock-schedule layout-image check-floorplan check-floorplan-gp selftest \
-	check-floorplan-selftest clock-schedule-selftest clean-flow
+	timing-place timing-cts timing-final clock-schedule sram-hold layout-image check-floorplan check-floorplan-gp selftest \
+	check-floorplan-selftest clock-schedule-selftest scan-shift scan-shift-selftest views xcheck xcheck-selftest checks checks-selftest clean-flow
 
 all: finish
 
@@ -101,6 +101,13 @@ clock-schedule: cts
 	$(ORFS) RUN_SCRIPT=$(CURDIR)/scripts/clock_schedule.tcl VCB_STAGE=$(SCHEDULE_STAGE) \
 		VCB_CONFIG=flow/config.mk RUN_LOG_NAME_STEM=clock_schedule_$(SCHEDULE_STAGE) run
 
+# Hold at every SRAM input at slow and fast, with launch latencies, and setup
+# at the bank enables
+HOLD_STAGE ?= 4_cts
+sram-hold: cts
+	$(ORFS) RUN_SCRIPT=$(CURDIR)/scripts/sram_hold.tcl VCB_STAGE=$(HOLD_STAGE) \
+		RUN_LOG_NAME_STEM=sram_hold_$(HOLD_STAGE) run
+
 # The README's picture of the routed design
 layout-image: finish
 	QT_QPA_PLATFORM=offscreen VCB_ODB=$(RESULTS)/6_final.odb VCB_IMAGE=doc/layout.png \
@@ -154,7 +161,115 @@ clock-schedule-selftest: cts
 	@grep -q "^FAIL  u_bank0.u_data.u_mem/A_CLK within" $(SELFTEST)/clock_schedule.log
 	@echo "clock-schedule fails on an SRAM clocked late"
 
+# Hand-off views of the routed design: GDS, abstract LEF, netlists, SPEF per
+# corner, Liberty per mode and corner, SDC per mode
+VIEWS ?= build/views
+views: finish
+	$(ORFS) RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=views \
+		VCB_ODB=$(RESULTS)/6_final.odb VCB_GDS=$(RESULTS)/6_final.gds VCB_VIEWS=$(VIEWS) run
+
+# Scan shift simulation of the routed design through every chain
+SCAN_ODB ?= $(RESULTS)/6_final.odb
+SCAN_SIM = build/scan_sim
+
+scan-shift: finish
+	VCB_SCAN_DIR=$(SCAN_SIM) scripts/scan_shift_sim.sh $(SCAN_ODB)
+
+# The simulation must fail on a chain that skips a flop and on a flop
+# whose scan enable is tied low
+SCAN_FAULTS = skip scan_enable
+scan-shift-selftest: finish
+	@mkdir -p $(SCAN_SIM)/faults
+	@for fault in $(SCAN_FAULTS); do \
+		VCB_ODB=$(SCAN_ODB) VCB_FAULT=$$fault VCB_OUTPUT=$(SCAN_SIM)/faults/$$fault.odb \
+			openroad -no_init -exit tests/cases/scan_fault.tcl > $(SCAN_SIM)/faults/$$fault.make.log 2>&1 || exit 1; \
+		if VCB_SCAN_DIR=$(SCAN_SIM)/faults/$$fault scripts/scan_shift_sim.sh $(SCAN_SIM)/faults/$$fault.odb \
+			> $(SCAN_SIM)/faults/$$fault.log 2>&1; then \
+			echo "scan-shift passed the fault $$fault"; exit 1; fi; \
+		grep "^FAIL" $(SCAN_SIM)/faults/$$fault.log; \
+	done
+	@grep -q "^FAIL  1 of [0-9]* scan flops on no chain" $(SCAN_SIM)/faults/skip.log
+	@grep -q "^FAIL  chain 2: .* bits wrong" $(SCAN_SIM)/faults/scan_enable.log
+	@echo "scan-shift fails on each of: $(SCAN_FAULTS)"
+
 # Bench, model and sign-off
+
+# The project's own checks of the routed design, beside the sign-off command.
+# The die is the one fixed at RTL freeze.
+CHECKS = build/checks
+CHECK_ODB ?= $(RESULTS)/6_final.odb
+CHECK_GDS ?= $(RESULTS)/6_final.gds
+CHECK_OPENROAD = openroad -threads 3 -no_init -exit
+PYTHON_EXE ?= python3
+VCB_DIE_WIDTH = 2366.88
+VCB_DIE_HEIGHT = 1489.32
+
+checks: finish
+	@mkdir -p $(CHECKS)
+	@status=0; \
+	timeout 600 env VCB_ODB=$(CHECK_ODB) $(CHECK_OPENROAD) scripts/hold_buffer_share.tcl \
+		> $(CHECKS)/hold_buffer_share.log 2>&1 || status=1; \
+	timeout 3600 env VCB_ODB=$(CHECK_ODB) VCB_OUTPUT=$(CHECKS)/current_density $(CHECK_OPENROAD) scripts/current_density.tcl \
+		> $(CHECKS)/current_density.log 2>&1 || status=1; \
+	timeout 900 env VCB_GDS=$(CHECK_GDS) $(PYTHON_EXE) scripts/topmetal2_empty.py \
+		> $(CHECKS)/topmetal2_empty.log 2>&1 || status=1; \
+	timeout 600 env VCB_ODB=$(CHECK_ODB) VCB_DIE_WIDTH=$(VCB_DIE_WIDTH) VCB_DIE_HEIGHT=$(VCB_DIE_HEIGHT) \
+		$(CHECK_OPENROAD) scripts/utilization.tcl > $(CHECKS)/utilization.log 2>&1 || status=1; \
+	for mode in func shift; do \
+		timeout 1800 env VCB_ODB=$(CHECK_ODB) VCB_MODE=$$mode VCB_SDC=constraints/vcb_$$mode.sdc \
+			VCB_OUTPUT=$(CHECKS)/clock_pin_slew $(CHECK_OPENROAD) scripts/clock_pin_slew.tcl \
+			> $(CHECKS)/clock_pin_slew_$$mode.log 2>&1 || status=1; \
+	done; \
+	for check in hold_buffer_share current_density topmetal2_empty utilization clock_pin_slew_func clock_pin_slew_shift; do \
+		grep -h "^FAIL\|^n/a" $(CHECKS)/$$check.log; tail -n 1 $(CHECKS)/$$check.log; \
+	done; \
+	exit $$status
+
+# Each check must fail on a bad input made from the routed design
+CHECK_FAULTS = $(CHECKS)/faults
+checks-selftest: finish
+	@mkdir -p $(CHECK_FAULTS)
+	VCB_ODB=$(CHECK_ODB) VCB_OUTPUT=$(CHECK_FAULTS)/hold_buffer.odb \
+		$(CHECK_OPENROAD) tests/cases/hold_buffer_fault.tcl > $(CHECK_FAULTS)/hold_buffer.make.log 2>&1
+	@if VCB_ODB=$(CHECK_FAULTS)/hold_buffer.odb $(CHECK_OPENROAD) scripts/hold_buffer_share.tcl \
+		> $(CHECK_FAULTS)/hold_buffer.log 2>&1; then echo "hold_buffer_share passed its fault"; exit 1; fi
+	@grep "^FAIL  hold buffers" $(CHECK_FAULTS)/hold_buffer.log
+	VCB_ODB=$(CHECK_ODB) VCB_OUTPUT=$(CHECK_FAULTS)/current_density.odb \
+		$(CHECK_OPENROAD) tests/cases/current_density_fault.tcl > $(CHECK_FAULTS)/current_density.make.log 2>&1
+	@if timeout 3600 env VCB_ODB=$(CHECK_FAULTS)/current_density.odb VCB_OUTPUT=$(CHECK_FAULTS)/current_density \
+		$(CHECK_OPENROAD) scripts/current_density.tcl > $(CHECK_FAULTS)/current_density.log 2>&1; then \
+		echo "current_density passed its fault"; exit 1; fi
+	@grep "^FAIL  V[DS][DS] Metal1 " $(CHECK_FAULTS)/current_density.log
+	@for place in top sram; do \
+		VCB_FAULT=$$place VCB_GDS=$(CHECK_GDS) VCB_OUTPUT=$(CHECK_FAULTS)/topmetal2_$$place.gds \
+			$(PYTHON_EXE) tests/cases/topmetal2_fault.py > $(CHECK_FAULTS)/topmetal2_$$place.make.log 2>&1 || exit 1; \
+		if VCB_GDS=$(CHECK_FAULTS)/topmetal2_$$place.gds $(PYTHON_EXE) scripts/topmetal2_empty.py \
+			> $(CHECK_FAULTS)/topmetal2_$$place.log 2>&1; then echo "topmetal2_empty passed its fault $$place"; exit 1; fi; \
+		grep "^FAIL  [0-9]* shapes on TopMetal2" $(CHECK_FAULTS)/topmetal2_$$place.log || exit 1; \
+	done
+	VCB_ODB=$(CHECK_ODB) VCB_OUTPUT=$(CHECK_FAULTS)/utilization.odb \
+		$(CHECK_OPENROAD) tests/cases/utilization_fault.tcl > $(CHECK_FAULTS)/utilization.make.log 2>&1
+	@if VCB_ODB=$(CHECK_FAULTS)/utilization.odb VCB_DIE_WIDTH=$(VCB_DIE_WIDTH) VCB_DIE_HEIGHT=$(VCB_DIE_HEIGHT) \
+		$(CHECK_OPENROAD) scripts/utilization.tcl > $(CHECK_FAULTS)/utilization.log 2>&1; then \
+		echo "utilization passed its fault"; exit 1; fi
+	@grep "^FAIL  die height" $(CHECK_FAULTS)/utilization.log
+	VCB_ODB=$(CHECK_ODB) VCB_OUTPUT=$(CHECK_FAULTS)/clock_slew.odb VCB_CLOCK_SLEW=1.0 \
+		$(CHECK_OPENROAD) tests/cases/clock_slew_fault.tcl > $(CHECK_FAULTS)/clock_slew.make.log 2>&1
+	timeout 1800 env VCB_ODB=$(CHECK_ODB) VCB_MODE=func VCB_SDC=$(CHECK_FAULTS)/clock_slew.sdc \
+		VCB_OUTPUT=$(CHECK_FAULTS)/clock_slew_unchanged $(CHECK_OPENROAD) scripts/clock_pin_slew.tcl \
+		> $(CHECK_FAULTS)/clock_slew_unchanged.log 2>&1
+	@if timeout 1800 env VCB_ODB=$(CHECK_FAULTS)/clock_slew.odb VCB_MODE=func VCB_SDC=$(CHECK_FAULTS)/clock_slew.sdc \
+		VCB_SPEF=$(CHECK_FAULTS)/clock_slew_unchanged/func.spef $(CHECK_OPENROAD) scripts/clock_pin_slew.tcl \
+		> $(CHECK_FAULTS)/clock_slew.log 2>&1; then echo "clock_pin_slew passed its fault"; exit 1; fi
+	@grep "^FAIL  func slow" $(CHECK_FAULTS)/clock_slew.log
+	@echo "checks fail on each of their bad inputs"
+
+# Four-state simulation of the RTL: no control output unknown after reset
+xcheck:
+	tb/xcheck.sh
+
+xcheck-selftest:
+	tests/cases/xcheck_fault.sh
 
 bench:
 	tb/run.sh
@@ -168,13 +283,13 @@ early: place
 signoff: finish
 	signoff run signoff/vcb.toml
 
-# Continuous integration: the reference model's tests, lock, design, bench
-# and mutants, then the flow through
+# Continuous integration: the reference model's tests, lock, design, bench,
+# coverage and mutants, then the flow through
 # global placement with its floorplan check, the checks' own bad inputs and
 # the early sign-off run on the globally placed database
 ci:
 	python3 -m pytest -q tests
-	signoff run signoff/vcb.toml --only lock,design,bench,mutants -j $(NUM_CORES) --out build/signoff/ci_function
+	signoff run signoff/vcb.toml --only lock,design,bench,coverage,mutants -j $(NUM_CORES) --out build/signoff/ci_function
 	$(MAKE) place-gp
 	$(MAKE) check-floorplan-gp check-floorplan-selftest
 	signoff run signoff/vcb.toml --early $(RESULTS)/3_3_place_gp.odb --out build/signoff/ci_early

@@ -89,8 +89,8 @@ other checks is kept in the run records and the sign-off reports, not here.
        2,110 x 1,320 um gave 57% at synthesis and 61% after the scan swap,
        not 52%.
      - moderate
-     - The outline is sized from the scan-swapped netlist, near
-       2,215 x 1,385 um, and fixed at RTL freeze.
+     - The outline is sized from the scan-swapped netlist and fixed at RTL
+       freeze, at a core of 2,346.72 x 1,466.64 um for four channels.
      - First synthesis and scan-swap area report, floorplan check in CI
    * - R8
      - Data and mask hold at slow is 1.05 ns, not 0.85. A macro clock 0.9 ns

@@ -16,8 +16,9 @@ The block is implemented flat in IHP SG13G2 as one level, top module ``vcb``.
 
 .. note::
 
-   RTL freeze has not been declared. The outline, the channel count and the
-   skew schedule are fixed at RTL freeze.
+   RTL freeze is declared. The channel count (four), the outline (die
+   2,366.88 x 1,489.32 um) and the skew schedule are fixed. A later RTL
+   change needs a reason from a report, a review or a failing test.
 
 Data flow
 =========
@@ -877,10 +878,35 @@ cells after the scan swap plus the macros fill 52% of it.
      - 3.071 mm²
 
 A width of sqrt(1.6 x 3.071 mm²) gives a core near 2,215 x 1,385 um
-(2,216.5 x 1,385.3 um before rounding). The cell area is an estimate, and
-the outline is recomputed at RTL freeze from the scan-swapped netlist of the
-first synthesis and then fixed. Scan flops alone are about 7,200 x 64 um²,
-0.46 mm², which is why the outline is sized after the swap.
+(2,216.5 x 1,385.3 um before rounding). The cell area above is the plan's
+estimate. Scan flops alone are about 7,200 x 64 um², 0.46 mm², which is why
+the outline is sized after the swap.
+
+At RTL freeze the outline was computed from the scan-swapped netlist at four
+channels and fixed:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Item
+     - Figure
+   * - Flops
+     - 7,966
+   * - Standard cells after scan swap
+     - 891,881 um²
+   * - Macros
+     - 896,688 um²
+   * - Core (rows of 3.78 um, sites of 0.48 um)
+     - 2,346.72 x 1,466.64 um (3.442 mm²)
+   * - Die (10 um margin, rounded to the grid)
+     - 2,366.88 x 1,489.32 um (3,525,042.8 um²)
+   * - Utilization
+     - 52.0%
+
+The floorplan script still sizes the outline from the netlist on every run,
+prints both, and stops when the fixed outline is more than one point away
+from 52%.
 
 Macros
 ------
@@ -906,16 +932,25 @@ Macros
      - Below (north row) or above (south row) its data macro at the west or
        east edge, with an 80 um channel
      - Pins face the data macro's pin edge
-   * - ``u_qm/u_link/u_mem``, ``u_qm/u_free/u_mem``
+   * - ``u_qm/u_free/u_mem``
      - ``RM_IHPSG13_2P_256x16_c2_bm_bist`` (419.95 x 136.97)
-     - Side by side at the centre, just north of the mid-line
+     - Centre of the north edge, flush with it
+     - R0, pins face south
+   * - ``u_qm/u_link/u_mem``
+     - ``RM_IHPSG13_2P_256x16_c2_bm_bist`` (419.95 x 136.97)
+     - Below the free list with an 80 um channel
      - R0, pins face south
 
 The macros block Metal1 to Metal4, and Metal5 runs west to east, so no
 north-south signal can cross a macro. The placement keeps north-south
-corridors open between the macro groups. Each bank's arbiter, encoder, read
-register and decoder sit along its data macro's pin edge. The queue manager,
-scheduler and frame reader sit in the centre below the 2P macros. The
+corridors open between the macro groups. The plan put the two 2P macros side
+by side at the centre, where they formed a wall of 880 um that nets and
+clock branches from north to south had to go round (run route-2 measured a
+net routed 1,162 um against 411 um of half-perimeter). They now stand one
+above the other at the centre of the north edge, between the northern data
+macros, with the instrument pins either side. Each bank's arbiter, encoder,
+read register and decoder sit along its data macro's pin edge. The queue
+manager, scheduler and frame reader sit in the centre below the 2P macros. The
 pass-through corridor runs along the mid-line on Metal3 and Metal5. Macro
 positions and channel widths are refined from the first placement's
 congestion map, and a script places the macros by master and instance name.
@@ -933,8 +968,9 @@ Pins
      - Placement
    * - North
      - ``ing0_*`` to ``ing3_*``, ``clk_ing``, ``rst_ing_n``
-     - In the gap between the two northern data macros, with the port FIFOs
-       and packers below them
+     - In the gap between the two northern data macros, ports 0 and 1 west
+       of the queue macros and ports 2 and 3 east of them, with the port
+       FIFOs and packers below
    * - South
      - ``dl_*``, ``clk_dl``, ``rst_dl_n``, ``s_axi_*``, ``irq``, ``clk_cfg``,
        ``rst_cfg_n``, ``clk_core``, ``rst_core_n``, ``scan_*``, ``test_mode``

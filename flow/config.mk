@@ -38,9 +38,11 @@ export REMOVE_ABC_BUFFERS = 1
 
 export VCB_ASPECT = 1.6
 export VCB_UTILIZATION = 0.52
+# Fixed at RTL freeze from the scan-swapped netlist (die 2,366.88 x 1,489.32 um)
+export VCB_CORE_WIDTH = 2346.72
+export VCB_CORE_HEIGHT = 1466.64
 export VCB_MACRO_CHANNEL = 80
 export VCB_MACRO_HALO = 20
-export VCB_QUEUE_CORRIDOR = 160
 export CORE_MARGIN = 10
 
 export LAYER_PARASITICS_FILE = flow/layer_rc.tcl

@@ -4,8 +4,9 @@
 #   banks 2 and 3 data   SW and SE corners, flush south, MX (pins north)
 #   code macros          at the west or east edge, a channel away from their
 #                        data macro and facing it
-#   link and free list   side by side at the centre, just north of the mid-line,
-#                        with a corridor between them
+#   free list and link   stacked at the centre of the north edge, the free
+#                        list flush north and the link RAM a channel below
+#                        it, both R0 (pins south)
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -74,14 +75,17 @@ foreach bank {0 1 2 3} {
     }
 }
 
-# The two queue SRAMs leave a corridor between them, since no north-south
-# route can cross them and nets from the ports and the reader to the framer
-# and the banks would otherwise go round their far ends.
+# The two queue SRAMs stand at the centre of the north edge, between the
+# northern data SRAMs, one above the other with a channel between them.
+# Side by side at the centre they walled off the middle of the core: no
+# route crosses an SRAM, and nets and clock branches from north to south
+# went round their ends (route-2, grt-2).
 set link [find_macro RM_IHPSG13_2P_256x16_c2_bm_bist "u_qm?u_link?u_mem"]
 set free [find_macro RM_IHPSG13_2P_256x16_c2_bm_bist "u_qm?u_free?u_mem"]
 lassign [size_of $link] queue_width queue_height
 set middle_x [expr {($core_left + $core_right) / 2}]
-set queue_y [expr {($core_bottom + $core_top) / 2 + 2 * $halo}]
-set corridor $::env(VCB_QUEUE_CORRIDOR)
-place_sram $link [expr {$middle_x - $corridor / 2 - $queue_width}] $queue_y R0
-place_sram $free [expr {$middle_x + $corridor / 2}] $queue_y R0
+set queue_x [expr {$middle_x - $queue_width / 2}]
+set free_y [expr {$core_top - $queue_height}]
+set link_y [expr {$free_y - $channel - $queue_height}]
+place_sram $free $queue_x $free_y R0
+place_sram $link $queue_x $link_y R0

@@ -1,4 +1,5 @@
-# Pins by edge: the instrument ports on the north edge and the downlink, AXI,
+# Pins by edge: the instrument ports on the north edge, either side of the
+# queue SRAMs, and the downlink, AXI,
 # clocks, resets and scan on the south edge, each in the gap between that
 # edge's two data SRAMs; the pass-through bus at mid-height on the west
 # (compression engine) and east (mass-memory controller) edges.
@@ -44,7 +45,9 @@ proc edge_range {edge low high} {
 
 lassign [gap_between u_bank0?u_data?u_mem u_bank1?u_data?u_mem] north_left north_right
 lassign [gap_between u_bank2?u_data?u_mem u_bank3?u_data?u_mem] south_left south_right
-set north_pins [pins_matching {ing* clk_ing rst_ing_n}]
+set north_west_pins [pins_matching {ing0_* ing1_* clk_ing rst_ing_n}]
+set north_east_pins [pins_matching {ing2_* ing3_*}]
+set north_pins [concat $north_west_pins $north_east_pins]
 set south_pins [pins_matching {dl_* clk_dl rst_dl_n s_axi_* irq clk_cfg rst_cfg_n rst_core_n
     scan_* test_mode}]
 set west_pins [pins_matching {cmp_*}]
@@ -59,8 +62,20 @@ set side_span 150.0
 set centre [expr {([$die xMin] + [$die xMax]) / 2.0 / $dbu}]
 set_io_pin_constraint -pin_names clk_core -region [edge_range bottom [expr {$centre - 5}] [expr {$centre + 5}]]
 
-set_io_pin_constraint -pin_names $north_pins \
-    -region [edge_range top [expr {$north_left + $halo}] [expr {$north_right - $halo}]]
+# The queue SRAMs stand at the centre of the north gap: ports 0 and 1 take
+# the gap's west part and ports 2 and 3 its east part
+set queue_left $north_right
+set queue_right $north_left
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "RM_IHPSG13_2P_256x16_c2_bm_bist"} {
+        set queue_left [expr {min($queue_left, double([[$inst getBBox] xMin]) / $dbu)}]
+        set queue_right [expr {max($queue_right, double([[$inst getBBox] xMax]) / $dbu)}]
+    }
+}
+set_io_pin_constraint -pin_names $north_west_pins \
+    -region [edge_range top [expr {$north_left + $halo}] [expr {$queue_left - $halo}]]
+set_io_pin_constraint -pin_names $north_east_pins \
+    -region [edge_range top [expr {$queue_right + $halo}] [expr {$north_right - $halo}]]
 set_io_pin_constraint -pin_names $south_pins \
     -region [edge_range bottom [expr {$south_left + $halo}] [expr {$south_right - $halo}]]
 set_io_pin_constraint -pin_names $west_pins \

@@ -94,6 +94,8 @@ rule {abs($utilization - $utilization_target) <= $utilization_tolerance} \
     [format "utilization %.2f %% (target %.0f +-%.0f)" $utilization $utilization_target $utilization_tolerance]
 rule {abs($core_width / $core_height - $aspect_target) <= 0.01} \
     [format "core aspect %.3f (target %.1f)" [expr {$core_width / $core_height}] $aspect_target]
+rule {abs($core_width - [setting VCB_CORE_WIDTH]) < 0.001 && abs($core_height - [setting VCB_CORE_HEIGHT]) < 0.001} \
+    [format "core %.2f x %.2f um is the outline fixed at RTL freeze" $core_width $core_height]
 
 # Placed design
 
@@ -166,10 +168,11 @@ lassign [box_um [$free getBBox]] free_left free_bottom free_right free_top
 set middle_x [expr {($core_left + $core_right) / 2}]
 set middle_y [expr {($core_bottom + $core_top) / 2}]
 rule {[$link getOrient] eq "R0" && [$free getOrient] eq "R0"} "queue SRAMs R0 (pins face south)"
-rule {[near $link_bottom $free_bottom] && $link_right < $middle_x && $free_left > $middle_x} \
-    "queue SRAMs side by side about the centre"
-rule {$link_bottom > $middle_y && $link_bottom - $middle_y < 100} \
-    [format "queue SRAMs just north of the mid-line (%.1f um above)" [expr {$link_bottom - $middle_y}]]
+rule {[near [expr {($free_left + $free_right) / 2}] $middle_x] && [near $link_left $free_left]} \
+    "queue SRAMs one above the other at the centre"
+rule {[near $free_top $core_top]} "free-list SRAM flush with the north edge"
+rule {[near [expr {$free_bottom - $link_top}] $channel]} \
+    [format "queue channel %.2f um (%s)" [expr {$free_bottom - $link_top}] $channel]
 
 # Keep-outs: no row and no standard cell within the halo of a macro
 set macros {}
