@@ -10,13 +10,14 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=flow/config.mk WORK_HOME=$(FLOW_WORK) FLOW_HOME=$(FLOW_HOME) \
 	NUM_CORES=$(NUM_CORES) VCB_RTL="$(RTL_FILES)"
 RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/vcb/base
+FINAL = $(FLOW_WORK)/results/ihp-sg13g2/vcb/eco
 REPORTS = $(FLOW_WORK)/reports/ihp-sg13g2/vcb/base
 STAMPS = $(FLOW_WORK)/stamps
 
 .DEFAULT_GOAL := all
-.PHONY: all synth floorplan place-gp place cts grt route finish bench model early signoff ci \
+.PHONY: all synth floorplan place-gp place cts grt route finish eco bench model early signoff ci \
 	timing-place timing-cts timing-final clock-schedule sram-hold layout-image check-floorplan check-floorplan-gp selftest \
-	check-floorplan-selftest clock-schedule-selftest scan-shift scan-shift-selftest views xcheck xcheck-selftest checks checks-selftest clean-flow
+	check-floorplan-selftest clock-schedule-selftest scan-shift scan-shift-selftest views xcheck xcheck-selftest checks checks-selftest clock-schedule-final sram-hold-final clean-flow
 
 all: finish
 
@@ -40,6 +41,7 @@ CTS_HASH := $(call chain_hash,$(PLACE_HASH) $(call content_hash,flow/cts_pre.tcl
 GRT_HASH := $(call chain_hash,$(CTS_HASH) $(call content_hash,flow/fastroute.tcl flow/supplies.tcl) $(call section_hash,Global routing))
 ROUTE_HASH := $(call chain_hash,$(GRT_HASH) $(call section_hash,Detailed routing))
 FINISH_HASH := $(call chain_hash,$(ROUTE_HASH) $(call section_hash,Finishing))
+ECO_HASH := $(call chain_hash,$(FINISH_HASH) $(call content_hash,flow/eco_extract.tcl flow/eco.tcl))
 
 # Run a stage: drop its old stamps, run ORFS, stamp on success
 define run_stage
@@ -75,6 +77,23 @@ $(STAMPS)/route.$(ROUTE_HASH): | $(STAMPS)/grt.$(GRT_HASH)
 $(STAMPS)/finish.$(FINISH_HASH): | $(STAMPS)/route.$(ROUTE_HASH)
 	$(call run_stage,finish,$(ORFS) do-finish && $(ORFS) do-gds)
 
+# ECO on the routed design for the pins over a Liberty capacitance or slew
+# limit; the final layout is the eco variant's. Rerouting moves neighbouring
+# wires, so rounds repeat until one finds nothing to change (three at most).
+ECO_ROUNDS = 1 2 3
+$(STAMPS)/eco.$(ECO_HASH): | $(STAMPS)/finish.$(FINISH_HASH)
+	$(call run_stage,eco,mkdir -p $(FINAL) && \
+		cp $(RESULTS)/6_final.odb $(FINAL)/eco_input.odb && cp $(RESULTS)/6_final.sdc $(FINAL)/eco_input.sdc && \
+		for round in $(ECO_ROUNDS); do \
+			$(ORFS) FLOW_VARIANT=eco RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=6_eco_extract_$$round run && \
+			$(ORFS) FLOW_VARIANT=eco RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_eco_$$round run || exit 1; \
+			if grep -q "^ECO: nothing to change" $(FLOW_WORK)/logs/ihp-sg13g2/vcb/eco/6_eco_$$round.log; then break; fi; \
+			if [ $$round = 3 ]; then echo "ECO: violations remain after three rounds"; exit 1; fi; \
+			cp $(FINAL)/6_1_fill.odb $(FINAL)/eco_input.odb; \
+		done && \
+		cp $(FINAL)/eco_input.sdc $(FINAL)/6_final.sdc && \
+		$(ORFS) FLOW_VARIANT=eco do-6_report && $(ORFS) FLOW_VARIANT=eco do-gds)
+
 synth: $(STAMPS)/synth.$(SYNTH_HASH)
 floorplan: $(STAMPS)/floorplan.$(FLOORPLAN_HASH)
 place-gp: $(STAMPS)/place_gp.$(PLACE_GP_HASH)
@@ -83,6 +102,7 @@ cts: $(STAMPS)/cts.$(CTS_HASH)
 grt: $(STAMPS)/grt.$(GRT_HASH)
 route: $(STAMPS)/route.$(ROUTE_HASH)
 finish: $(STAMPS)/finish.$(FINISH_HASH)
+eco: $(STAMPS)/eco.$(ECO_HASH)
 
 # Reports and checks
 
@@ -92,8 +112,8 @@ timing-place: place
 timing-cts: cts
 	$(ORFS) RUN_SCRIPT=$(CURDIR)/flow/report_timing.tcl VCB_STAGE=4_cts run
 
-timing-final: finish
-	$(ORFS) RUN_SCRIPT=$(CURDIR)/flow/report_timing.tcl VCB_STAGE=6_final run
+timing-final: eco
+	$(ORFS) FLOW_VARIANT=eco RUN_SCRIPT=$(CURDIR)/flow/report_timing.tcl VCB_STAGE=6_final run
 
 # Clock tree figures and the skew schedule of a stage (4_cts by default)
 SCHEDULE_STAGE ?= 4_cts
@@ -108,9 +128,18 @@ sram-hold: cts
 	$(ORFS) RUN_SCRIPT=$(CURDIR)/scripts/sram_hold.tcl VCB_STAGE=$(HOLD_STAGE) \
 		RUN_LOG_NAME_STEM=sram_hold_$(HOLD_STAGE) run
 
+# Both on the final layout
+clock-schedule-final: eco
+	$(ORFS) FLOW_VARIANT=eco RUN_SCRIPT=$(CURDIR)/scripts/clock_schedule.tcl VCB_STAGE=6_final \
+		VCB_CONFIG=flow/config.mk RUN_LOG_NAME_STEM=clock_schedule_6_final run
+
+sram-hold-final: eco
+	$(ORFS) FLOW_VARIANT=eco RUN_SCRIPT=$(CURDIR)/scripts/sram_hold.tcl VCB_STAGE=6_final \
+		RUN_LOG_NAME_STEM=sram_hold_6_final run
+
 # The README's picture of the routed design
-layout-image: finish
-	QT_QPA_PLATFORM=offscreen VCB_ODB=$(RESULTS)/6_final.odb VCB_IMAGE=doc/layout.png \
+layout-image: eco
+	QT_QPA_PLATFORM=offscreen VCB_ODB=$(FINAL)/6_final.odb VCB_IMAGE=doc/layout.png \
 		openroad -no_init -exit scripts/layout_image.tcl
 
 CHECK_FLOORPLAN = VCB_CONFIG=flow/config.mk VCB_FLOORPLAN=$(RESULTS)/2_1_floorplan.odb \
@@ -164,21 +193,21 @@ clock-schedule-selftest: cts
 # Hand-off views of the routed design: GDS, abstract LEF, netlists, SPEF per
 # corner, Liberty per mode and corner, SDC per mode
 VIEWS ?= build/views
-views: finish
-	$(ORFS) RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=views \
-		VCB_ODB=$(RESULTS)/6_final.odb VCB_GDS=$(RESULTS)/6_final.gds VCB_VIEWS=$(VIEWS) run
+views: eco
+	$(ORFS) FLOW_VARIANT=eco RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=views \
+		VCB_ODB=$(FINAL)/6_final.odb VCB_GDS=$(FINAL)/6_final.gds VCB_VIEWS=$(VIEWS) run
 
 # Scan shift simulation of the routed design through every chain
-SCAN_ODB ?= $(RESULTS)/6_final.odb
+SCAN_ODB ?= $(FINAL)/6_final.odb
 SCAN_SIM = build/scan_sim
 
-scan-shift: finish
+scan-shift: eco
 	VCB_SCAN_DIR=$(SCAN_SIM) scripts/scan_shift_sim.sh $(SCAN_ODB)
 
 # The simulation must fail on a chain that skips a flop and on a flop
 # whose scan enable is tied low
 SCAN_FAULTS = skip scan_enable
-scan-shift-selftest: finish
+scan-shift-selftest: eco
 	@mkdir -p $(SCAN_SIM)/faults
 	@for fault in $(SCAN_FAULTS); do \
 		VCB_ODB=$(SCAN_ODB) VCB_FAULT=$$fault VCB_OUTPUT=$(SCAN_SIM)/faults/$$fault.odb \
@@ -197,14 +226,14 @@ scan-shift-selftest: finish
 # The project's own checks of the routed design, beside the sign-off command.
 # The die is the one fixed at RTL freeze.
 CHECKS = build/checks
-CHECK_ODB ?= $(RESULTS)/6_final.odb
-CHECK_GDS ?= $(RESULTS)/6_final.gds
+CHECK_ODB ?= $(FINAL)/6_final.odb
+CHECK_GDS ?= $(FINAL)/6_final.gds
 CHECK_OPENROAD = openroad -threads 3 -no_init -exit
 PYTHON_EXE ?= python3
 VCB_DIE_WIDTH = 2366.88
 VCB_DIE_HEIGHT = 1489.32
 
-checks: finish
+checks: eco
 	@mkdir -p $(CHECKS)
 	@status=0; \
 	timeout 600 env VCB_ODB=$(CHECK_ODB) $(CHECK_OPENROAD) scripts/hold_buffer_share.tcl \
@@ -227,7 +256,7 @@ checks: finish
 
 # Each check must fail on a bad input made from the routed design
 CHECK_FAULTS = $(CHECKS)/faults
-checks-selftest: finish
+checks-selftest: eco
 	@mkdir -p $(CHECK_FAULTS)
 	VCB_ODB=$(CHECK_ODB) VCB_OUTPUT=$(CHECK_FAULTS)/hold_buffer.odb \
 		$(CHECK_OPENROAD) tests/cases/hold_buffer_fault.tcl > $(CHECK_FAULTS)/hold_buffer.make.log 2>&1
@@ -280,15 +309,23 @@ model:
 early: place
 	signoff run signoff/vcb.toml --early $(RESULTS)/3_place.odb
 
-signoff: finish
-	signoff run signoff/vcb.toml
+# Sign-off: the signoff command in both modes, then the project's own checks
+# of the final layout. Every check runs; the target fails if any failed.
+OWN_CHECKS = clock-schedule-final sram-hold-final checks scan-shift xcheck
+signoff: eco views
+	@status=0; \
+	signoff run signoff/vcb.toml -j $(NUM_CORES) || status=1; \
+	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
+	exit $$status
 
-# Continuous integration: the reference model's tests, lock, design, bench,
-# coverage and mutants, then the flow through
+# Continuous integration: the reference model's tests, the four-state
+# simulation and its bad input, lock, design, bench, coverage and mutants,
+# then the flow through
 # global placement with its floorplan check, the checks' own bad inputs and
 # the early sign-off run on the globally placed database
 ci:
 	python3 -m pytest -q tests
+	$(MAKE) xcheck xcheck-selftest
 	signoff run signoff/vcb.toml --only lock,design,bench,coverage,mutants -j $(NUM_CORES) --out build/signoff/ci_function
 	$(MAKE) place-gp
 	$(MAKE) check-floorplan-gp check-floorplan-selftest

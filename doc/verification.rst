@@ -56,5 +56,9 @@ Known gaps
   model covers the rule.
 - ``IDLE_FRAMES`` is checked within two frames, and ``VC_FRAMES`` and
   ``PORT_PACKETS`` within ranges around the resets.
-- The scan shift simulation and the gate-level runs on the final netlist
-  have not been made, since no routed netlist exists yet.
+- The scan shift simulation (``make scan-shift``) checks connectivity,
+  scan enables, inversion and the lockup latches with a fixed clock-to-output
+  delay on every flop. It does not check shift timing, which sign-off's
+  ``shift`` mode covers, and would pass two flops swapped within a chain.
+- The four-state simulation (``make xcheck``) runs the RTL, not the final
+  netlist, for 12 us after reset.

@@ -9,3 +9,5 @@ grt-1,2026-12-25,uncommitted,5_1_grt,-0.067,-0.101,-0.002,0,n/a,1065630,64271
 route-1,2026-12-25,uncommitted,5_2_route,n/a,n/a,n/a,0,0,n/a,n/a
 route-2,2026-12-25,uncommitted,6_final,-1.354,-120.9,-0.071,0,0,1065810,64303
 grt-2,2026-12-25,4a2ccf8,5_1_grt,-2.14,-35.11,n/a,0,n/a,n/a,n/a
+grt-3,2026-12-25,d218790,5_1_grt,0.000,0.000,n/a,0,n/a,n/a,n/a
+route-3,2026-12-25,d218790,6_final,0.274,0.000,0.033,0,0,1056788,63687

@@ -9,10 +9,18 @@ patience = 4
 # rising edges aligned, and paths between them are timed.
 related_clocks = [["clk_cfg", "clk_core"]]
 
+# The final layout is the ECO's (make eco), made from the routed design
 [files]
 synth = "build/flow/results/ihp-sg13g2/vcb/base/1_2_yosys.v"
-odb = "build/flow/results/ihp-sg13g2/vcb/base/6_final.odb"
-gds = "build/flow/results/ihp-sg13g2/vcb/base/6_final.gds"
+odb = "build/flow/results/ihp-sg13g2/vcb/eco/6_final.odb"
+gds = "build/flow/results/ihp-sg13g2/vcb/eco/6_final.gds"
+
+# The ECO only adds buffers at pins over a Liberty limit and routes the
+# nets it touches, so the netlist may change only by buffers and the tree,
+# ports, pins and outline not at all
+[frozen]
+start = "build/flow/results/ihp-sg13g2/vcb/base/6_final.odb"
+keep = ["ports", "logic", "clock_tree", "pins", "outline"]
 
 # Modes
 

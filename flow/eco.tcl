@@ -1,0 +1,168 @@
+# One ECO round on the routed design. Pins over a Liberty capacitance or slew
+# limit at the slow corner, on extracted parasitics, get a buffer: a driver
+# over its capacitance limit hands its loads to a buffer beside it, and a
+# load pin over its slew limit gets a buffer of its own beside it. Only the
+# new cells are placed, only the touched nets are routed again, and the
+# result is the eco variant's 6_1_fill. A round with nothing to change copies
+# its input.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design eco_input.odb eco_input.sdc
+set_propagated_clock [all_clocks]
+read_spef -corner slow $::env(RESULTS_DIR)/eco_slow.spef
+read_spef -corner fast $::env(RESULTS_DIR)/eco_fast.spef
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set buffer_cell sg13g2_buf_4
+
+# Violations as OpenSTA lists them
+proc violators {check} {
+    sta::redirect_string_begin
+    report_check_types $check -violators -digits 4
+    set text [sta::redirect_string_end]
+    set pins {}
+    foreach line [split $text "\n"] {
+        if {[regexp {^(\S+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-[0-9.]+) \(VIOLATED\)$} $line -> pin limit value slack]} {
+            lappend pins $pin
+        } elseif {[regexp {\(VIOLATED\)} $line]} {
+            error "ECO: unparsed line in report_check_types $check: $line"
+        }
+    }
+    return $pins
+}
+
+proc pin_location {pin} {
+    set iterm [sta::sta_to_db_pin [get_pins $pin]]
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+        set box [[$iterm getInst] getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    list $x $y
+}
+
+proc net_of {pin} {
+    [sta::sta_to_db_pin [get_pins $pin]] getNet
+}
+
+set capacitance [violators -max_capacitance]
+set slew [violators -max_slew]
+puts "ECO: [llength $capacitance] pins over their capacitance limit, [llength $slew] over their slew limit"
+foreach pin $capacitance {
+    puts "  capacitance $pin"
+}
+foreach pin $slew {
+    puts "  slew        $pin"
+}
+if {[llength $capacitance] + [llength $slew] == 0} {
+    puts "ECO: nothing to change"
+    write_db $::env(RESULTS_DIR)/6_1_fill.odb
+    file copy -force $::env(RESULTS_DIR)/eco_input.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+    exit
+}
+
+# Edits
+
+remove_fillers
+source $::env(FASTROUTE_TCL)
+global_route -start_incremental
+
+# insert_buffer appends a number to the names it is given, so the new cells
+# are found by comparing with the cells from before
+set before {}
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] 1
+}
+
+set touched {}
+set count 0
+foreach pin $capacitance {
+    set net [net_of $pin]
+    lassign [pin_location $pin] x y
+    set name eco_cap_$count
+    insert_buffer -net [get_nets [$net getName]] -buffer_cell $buffer_cell \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+        -buffer_name $name -net_name ${name}_net
+    lappend touched [$net getName]
+    incr count
+}
+foreach pin $slew {
+    set net [net_of $pin]
+    lassign [pin_location $pin] x y
+    set name eco_slew_$count
+    insert_buffer -load_pins [get_pins $pin] -buffer_cell $buffer_cell \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+        -buffer_name $name -net_name ${name}_net
+    lappend touched [$net getName]
+    incr count
+}
+set added {}
+foreach inst [$block getInsts] {
+    if {![dict exists $before [$inst getName]]} {
+        lappend added [$inst getName]
+    }
+}
+if {[llength $added] != $count} {
+    error "ECO: $count buffers inserted but [llength $added] new cells found"
+}
+
+# Legalize the new buffers alone
+set locked {}
+foreach inst [$block getInsts] {
+    if {[$inst getName] in $added || [$inst isFixed] || [$inst getPlacementStatus] eq "LOCKED"} {
+        continue
+    }
+    if {[$inst isPlaced]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# The old wires of every net whose pins changed or moved go
+foreach inst $added {
+    foreach iterm [[$block findInst $inst] getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+            lappend touched [$net getName]
+        }
+    }
+}
+set touched [lsort -unique $touched]
+foreach name $touched {
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+puts "ECO: [llength $added] buffers, [llength $touched] nets routed again"
+global_route -end_incremental
+
+# Routing, antennas, fill
+
+set route_args [list -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1]
+detailed_route {*}$route_args
+set rounds 0
+while {[check_antennas] && $rounds < 5} {
+    repair_antennas
+    detailed_route {*}$route_args
+    incr rounds
+}
+if {[check_antennas]} {
+    error "ECO: antenna violations remain after $rounds rounds of repair"
+}
+filler_placement $::env(FILL_CELLS)
+check_placement
+global_connect
+
+if {![design_is_routed]} {
+    error "ECO: the design has unrouted nets"
+}
+write_db $::env(RESULTS_DIR)/6_1_fill.odb
+file copy -force $::env(RESULTS_DIR)/eco_input.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
