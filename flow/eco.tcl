@@ -1,10 +1,10 @@
-# One ECO round on the routed design. Pins over a Liberty capacitance or slew
-# limit at the slow corner, on extracted parasitics, get a buffer: a driver
-# over its capacitance limit hands its loads to a buffer beside it, and a
-# load pin over its slew limit gets a buffer of its own beside it. Only the
-# new cells are placed, only the touched nets are routed again, and the
-# result is the eco variant's 6_1_fill. A round with nothing to change copies
-# its input.
+# One ECO round on the routed design. SRAM pins within 3% of a Liberty
+# capacitance or slew limit at the slow corner, on extracted parasitics, get
+# a buffer: a driver near its capacitance limit hands its loads to a buffer
+# beside it, and a load pin near its slew limit gets a buffer of its own
+# beside it. Only the new cells are placed, only the touched nets are routed
+# again, and the result is the eco variant's 6_1_fill. A round with nothing
+# to change copies its input.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design eco_input.odb eco_input.sdc
@@ -16,20 +16,41 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set buffer_cell sg13g2_buf_4
 
-# Violations as OpenSTA lists them
-proc violators {check} {
-    sta::redirect_string_begin
-    report_check_types $check -violators -digits 4
-    set text [sta::redirect_string_end]
+# Limit checks on every net of an SRAM pin. report_check_types -violators
+# left out a pin 0.7 fF over its limit that the same command reports for its
+# net, so each net is asked on its own. A pin within the margin of its limit
+# counts too, since rerouting its neighbours can push it over.
+set margin 0.03
+proc limit_checks {check} {
     set pins {}
-    foreach line [split $text "\n"] {
-        if {[regexp {^(\S+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-[0-9.]+) \(VIOLATED\)$} $line -> pin limit value slack]} {
-            lappend pins $pin
-        } elseif {[regexp {\(VIOLATED\)} $line]} {
-            error "ECO: unparsed line in report_check_types $check: $line"
+    set macro_pins {}
+    foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ RM_IHPSG13_*"]] {
+        if {![string match *_CLK [get_full_name $pin]]} {
+            lappend macro_pins $pin
         }
     }
-    return $pins
+    foreach net [get_nets -of_objects $macro_pins] {
+        sta::redirect_string_begin
+        report_check_types $check -net $net -verbose -digits 5
+        set text [sta::redirect_string_end]
+        set pin ""
+        set limit ""
+        foreach line [split $text "\n"] {
+            if {[regexp {^Pin (\S+) } $line -> pin]} {
+                set limit ""
+            } elseif {[regexp {^max (?:capacitance|slew)\s+(-?[0-9.]+)$} $line -> limit]} {
+            } elseif {[regexp {^(?:capacitance|slew)\s+(-?[0-9.]+)$} $line -> value]} {
+                if {$pin eq "" || $limit eq ""} {
+                    error "ECO: unparsed report_check_types $check on [get_full_name $net]"
+                }
+                if {$value > $limit * (1.0 - $::margin) && ![dict exists $pins $pin]} {
+                    dict set pins $pin 1
+                    puts [format "  %-12s %-40s %8.4f (limit %.4f)" [string range $check 5 end] $pin $value $limit]
+                }
+            }
+        }
+    }
+    dict keys $pins
 }
 
 proc pin_location {pin} {
@@ -47,15 +68,18 @@ proc net_of {pin} {
     [sta::sta_to_db_pin [get_pins $pin]] getNet
 }
 
-set capacitance [violators -max_capacitance]
-set slew [violators -max_slew]
-puts "ECO: [llength $capacitance] pins over their capacitance limit, [llength $slew] over their slew limit"
-foreach pin $capacitance {
-    puts "  capacitance $pin"
+puts "ECO: SRAM pins within [expr {int($margin * 100)}]% of a Liberty limit at slow or over it"
+set capacitance [limit_checks -max_capacitance]
+set slew {}
+foreach pin [limit_checks -max_slew] {
+    if {[get_property [get_pins $pin] direction] eq "output"} {
+        lappend capacitance $pin
+    } else {
+        lappend slew $pin
+    }
 }
-foreach pin $slew {
-    puts "  slew        $pin"
-}
+set capacitance [lsort -unique $capacitance]
+puts "ECO: [llength $capacitance] pins near their capacitance limit, [llength $slew] near their slew limit"
 if {[llength $capacitance] + [llength $slew] == 0} {
     puts "ECO: nothing to change"
     write_db $::env(RESULTS_DIR)/6_1_fill.odb
