@@ -101,20 +101,26 @@ other checks is kept in the run records and the sign-off reports, not here.
        or after the ``clk_core`` mean, and delay cells within 2% of cell
        area take the rest.
      - Hold report to every SRAM input at slow and fast after the first
-       clock tree, with launch latencies, and the hold-buffer share script
+       clock tree, with launch latencies, and the hold-buffer share script.
+       On the final layout (run eco-1) the worst is +0.272 ns at slow and
+       +0.113 ns at fast, and delay cells take 0.11% of cell area.
    * - R9
      - ``A_MEN`` and ``A_WEN`` setup is +0.3 to +0.4 ns at slow, so the path
        from grant to enable has 6.5 ns, not 7.8.
      - minor
      - The enables get a budget of their own, with logic and wire under
        5.5 ns.
-     - Placed timing report to the enable pins at slow
+     - Placed timing report to the enable pins at slow. On the final
+       layout the enables arrive by 4.82 ns with at least 4.0 ns of setup
+       slack.
    * - R10
      - The ``clk_cfg`` tree must stay under 2.7 ns and still match the
        ``clk_core`` register mean, which capped that mean at 2.35 ns.
      - minor
      - The ``clk_core`` mean is 2.4 ns, with ``clk_cfg`` within 0.3 ns of it.
-     - Latency report of each clock at slow after the first clock tree
+     - Latency report of each clock at slow after the first clock tree. On
+       the final layout the ``clk_core`` mean is 2.418 ns and the
+       ``clk_cfg`` mean 0.050 ns below it.
    * - R11
      - Found while fixing R2. With 16 channels, each holding 15 queued cells
        and one open cell, all 256 cells are held, no channel can reach a full

@@ -27,9 +27,56 @@ limit count too. Round 2 then buffered three outputs (bank 1's
 A_DOUT[37] at 64.6 fF, bank 2's code A_DOUT[1] at 64.7 fF and bank 0's code
 A_DOUT[10] at 63.4 fF) and two inputs at 0.582 and 0.586 ns.
 
-ECO_ROUND3
+Round 3 found no SRAM pin within 3% of a limit. Each round after the first
+costs one extraction (about two minutes) and one pass of the router over the
+whole design (about fifteen minutes on six threads).
+
+================================= ========= =========
+figure                            route-3   eco-1
+================================= ========= =========
+SRAM pins over a load limit       11        0
+SRAM pins over a slew limit       2         0
+buffers added                               18
+standard-cell area (um2)          1,056,788 1,057,050
+setup slack, func, slow (ns)      +0.274    +0.275
+hold slack, fast (ns)             +0.033    +0.033
+================================= ========= =========
+
+Note that this layout is not exactly what ``make eco`` now gives from a
+clean build. Round 1 ran with the first selection (pins that
+``report_check_types -violators`` lists), and rounds 2 and 3 with the
+per-net check and its 3% margin, started by hand from round 1's result on
+disk as the Makefile's loop does. From a clean build the margin applies in
+round 1 already, which may buffer a few more pins there. ``make eco`` has
+not been run end to end.
 
 Sign-off on the final layout
 ----------------------------
 
-SIGNOFF_FINAL
+``signoff run signoff/vcb.toml --record`` on the final layout (output in
+``build/signoff/final``). Every check passed except ``rtl``, whose row in
+``signoff/pending`` gives the diagnosis; DRC had not finished when this
+record was written.
+
+================== ========================================================
+check              result
+================== ========================================================
+slack              func setup +0.275 ns at slow, hold +0.033 ns at fast;
+                   shift hold +0.033 ns at fast
+electrical         pass
+clocks, sdc,       pass
+constrained,
+exceptions
+equiv, gatesim     pass
+rtl                fail: 1,593 of 7,695 registers unpaired (pending)
+frozen             pass: ports, pins, outline, tree and logic as in route-3
+                   but for buffers
+placement, macros, pass
+grid, routing,
+antenna, power,
+ir, LVS
+coverage, mutants  pass
+================== ========================================================
+
+The worst paths of each mode and corner, the clock tables, the SRAM input
+hold table and the congestion table are in ``runs/eco-1/``.

@@ -27,17 +27,64 @@ models and the verification page.
 RTL freeze is declared and the outline is fixed (die 2,366.88 x
 1,489.32 um, 3,525,042.8 um²). The design has been routed to GDS, and
 `signoff run signoff/vcb.toml` has been run on the final layout in both
-modes (run SIGNOFF_RUN). The design is **not signed off**: the verdict is
-SIGNOFF_VERDICT, and every item that fails stands in `signoff/pending` with
-its figure. Figures below come from the runs in `runs/runs.csv`; the RTL and
-scripts of each run are those of commit FIGURE_COMMIT unless the run says
-otherwise.
+modes (run eco-1). The design is **not signed off**: sign-off's `rtl` check fails, and its
+DRC had not finished when this was written. Every item that fails stands in
+`signoff/pending` with its figure. Figures below come from the runs in `runs/runs.csv`; the RTL and
+scripts of each run are those of commit 52bf215 unless the run says
+otherwise (route-3 ran on the scripts of d218790, whose flow files are unchanged
+since).
 
-TARGETS_TABLE
+| target | specification | measured | run |
+|---|---|---|---|
+| downlink word rate (words per `dl_ready` cycle) | 1.0 | 1.0 (5,698 of 5,698) | bench `workload`, RTL |
+| logic cells (planned, corrected at first synthesis) | about 45,000 | 45,675 | synthesis, NUM_VC = 4 |
+| utilization at the floorplan (scan-swapped cells and SRAMs) | 52% | 52.0% (56.77% after routing and ECO) | route-3, eco-1 |
+| die outline, fixed at RTL freeze | 1.6:1 core at 52% | 2,366.88 x 1,489.32 um | route-3 |
+| clk_core setup at slow, placed, ideal clocks | -0.42 ns or better | -0.27 ns | route-3 (placement) |
+| global-route overflow | 0 | 0 | grt-3 |
+| setup after global route (flow's parasitics) | 0 or better | 0.00 ns | grt-3 |
+| detailed-route and antenna violations | 0 | 0 | route-3, eco-1 |
+| setup slack, func, slow (sign-off) | 0 or better | +0.275 ns | eco-1 |
+| hold slack, func and shift, fast (sign-off) | 0 or better | +0.033 ns | eco-1 |
+| SRAM pin load and slew (sign-off `electrical`) | within Liberty limits | pass (13 + 5 pins buffered by the ECO) | eco-1 |
+| clk_core insertion at slow | 3.0 ns at most | 2.794 ns | eco-1 |
+| other clocks' insertion at slow | 2.7 ns at most | 2.511 ns (clk_cfg, the largest) | eco-1 |
+| unscheduled clk_core registers' spread | 0.6 ns at most | 0.561 ns slow, 0.247 ns fast | eco-1 |
+| clk_cfg mean against clk_core mean | within 0.3 ns | -0.050 ns | eco-1 |
+| SRAM clock pins against plan (1.1 ns and 0.46 ns before the mean) | within 150 ps | -84 to +110 ps slow, -62 to +43 ps fast | eco-1 |
+| registers driving SRAM inputs at or after the clk_core mean | all | 388 of 388 | eco-1 |
+| hold at SRAM inputs (own report) | 0 or better | +0.272 ns slow, +0.113 ns fast | eco-1 |
+| hold-buffer share of standard-cell area | under 8% | 0.11% | eco-1 |
+| current density against the LEF's DC limits (estimate, vectorless) | ratio under 1 | 0.257 (VSS Metal1) | eco-1 |
+| TopMetal2 | empty | empty | eco-1 |
+| scan shift through every chain | pass | 8 chains of 995 or 996 flops pass | eco-1 |
+| four-state simulation, control outputs after reset | no unknown | pass | RTL |
+| coverage, mutants (sign-off) | 90% lines and branches | pass | eco-1 |
+| IR drop, power (sign-off `ir`, `power`) | see the specification | pass | eco-1 |
+| DRC, LVS (sign-off) | clean | LVS pass; DRC: every deck that had finished at this commit clean, two still running | eco-1 |
+| final netlist against RTL (sign-off `rtl`) | every register paired | 1,593 of 7,695 registers unpaired (pending) | eco-1 |
 
-Closed: CLOSED_TEXT
+Sign-off figures come from `signoff run signoff/vcb.toml` on the final
+layout (its output in `build/signoff/final`), with parasitics extracted by
+the command itself. Clock, SRAM-hold and current-density figures come from
+the project's own scripts on the same layout, extracted with the platform's
+rules; the current density rests on a vectorless activity of 0.2 per cycle
+and is an estimate. Excerpts of the reports are in `runs/eco-1/`.
 
-Open: OPEN_TEXT
+Closed: the specification and review table, the protocol models, the
+reference model, the full RTL (frozen), the bench (twelve runs, with
+coverage and mutants at their bars), the floorplan with its checks, the
+clock trees and the SRAM clock schedule, routing to GDS with a scripted ECO,
+the hand-off views, every sign-off check but `rtl`, and the project's own
+checks (each seen to fail on its bad input in `tests/cases/`).
+
+Open: sign-off's `rtl` check, which leaves registers that synthesis merged
+or recoded unpaired (`signoff/pending` gives the diagnosis), and the
+clock-pin slew check, which does not apply while neither SDC sets a
+clock-path transition. The parts of `make signoff` were run side by side
+for run eco-1 (the `signoff` command, `views`, `checks`, `scan-shift`,
+`xcheck`, `clock-schedule-final`, `sram-hold-final`), not as one `make
+signoff`.
 
 ## Tools
 
