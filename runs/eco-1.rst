@@ -55,8 +55,17 @@ Sign-off on the final layout
 
 ``signoff run signoff/vcb.toml --record`` on the final layout (output in
 ``build/signoff/final``). Every check passed except ``rtl``, whose row in
-``signoff/pending`` gives the diagnosis; DRC had not finished when this
-record was written.
+``signoff/pending`` gives the diagnosis. The run read the earlier pending
+list, so its verdict line reads::
+
+    SIGNOFF FAIL vcb (not signed off): 11 passed; failed: gatesim, equiv,
+    structure, crossings, placement, macros, grid, routing, antenna, power,
+    ir, drc, lvs, corners, parasitics, slack, clocks, electrical, record;
+    open: rtl; not applicable: rebuilt, levels, faults
+
+where every check listed as failed failed only on its pending row (``nothing
+fails under the pending row``). Those rows are removed. The run took
+75 minutes on eight threads, DRC most of it.
 
 ================== ========================================================
 check              result
@@ -74,8 +83,10 @@ frozen             pass: ports, pins, outline, tree and logic as in route-3
 placement, macros, pass
 grid, routing,
 antenna, power,
-ir, LVS
+ir, DRC, LVS
 coverage, mutants  pass
+goals              pass: downlink word rate 1.0 (5,698 of 5,698)
+power              81.1 mW in the bench workload, typical corner (estimate)
 ================== ========================================================
 
 The worst paths of each mode and corner, the clock tables, the SRAM input

@@ -27,9 +27,12 @@ models and the verification page.
 RTL freeze is declared and the outline is fixed (die 2,366.88 x
 1,489.32 um, 3,525,042.8 um²). The design has been routed to GDS, and
 `signoff run signoff/vcb.toml` has been run on the final layout in both
-modes (run eco-1). The design is **not signed off**: sign-off's `rtl` check fails, and its
-DRC had not finished when this was written. Every item that fails stands in
-`signoff/pending` with its figure. Figures below come from the runs in `runs/runs.csv`; the RTL and
+modes (run eco-1). The design is **not signed off**: sign-off's `rtl` check fails, and every
+other check passes. The run read the pending list of the commit before this
+one, so its last line says `SIGNOFF FAIL` for the rows it asked to remove;
+with the pending list of this commit only `rtl` stays open. Every item that
+fails stands in `signoff/pending` with its figure. `runs/signoff.csv` holds
+the run's main figures, written by `signoff run --record`. Figures below come from the runs in `runs/runs.csv`; the RTL and
 scripts of each run are those of commit 52bf215 unless the run says
 otherwise (route-3 ran on the scripts of d218790, whose flow files are unchanged
 since).
@@ -60,8 +63,8 @@ since).
 | scan shift through every chain | pass | 8 chains of 995 or 996 flops pass | eco-1 |
 | four-state simulation, control outputs after reset | no unknown | pass | RTL |
 | coverage, mutants (sign-off) | 90% lines and branches | pass | eco-1 |
-| IR drop, power (sign-off `ir`, `power`) | see the specification | pass | eco-1 |
-| DRC, LVS (sign-off) | clean | LVS pass; DRC: every deck that had finished at this commit clean, two still running | eco-1 |
+| IR drop, power (sign-off `ir`, `power`) | see the specification | pass; 81.1 mW in the bench workload (estimate: typical corner, no glitch power) | eco-1 |
+| DRC, LVS (sign-off) | clean | pass | eco-1 |
 | final netlist against RTL (sign-off `rtl`) | every register paired | 1,593 of 7,695 registers unpaired (pending) | eco-1 |
 
 Sign-off figures come from `signoff run signoff/vcb.toml` on the final
@@ -75,7 +78,8 @@ Closed: the specification and review table, the protocol models, the
 reference model, the full RTL (frozen), the bench (twelve runs, with
 coverage and mutants at their bars), the floorplan with its checks, the
 clock trees and the SRAM clock schedule, routing to GDS with a scripted ECO,
-the hand-off views, every sign-off check but `rtl`, and the project's own
+the hand-off views, every sign-off check but `rtl` (DRC and LVS included),
+and the project's own
 checks (each seen to fail on its bad input in `tests/cases/`).
 
 Open: sign-off's `rtl` check, which leaves registers that synthesis merged
