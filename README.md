@@ -27,15 +27,18 @@ models and the verification page.
 RTL freeze is declared and the outline is fixed (die 2,366.88 x
 1,489.32 um, 3,525,042.8 um²). The design has been routed to GDS, and
 `signoff run signoff/vcb.toml` has been run on the final layout in both
-modes (run eco-1). The design is **not signed off**: sign-off's `rtl` check fails, and every
-other check passes. The run read the pending list of the commit before this
-one, so its last line says `SIGNOFF FAIL` for the rows it asked to remove;
-with the pending list of this commit only `rtl` stays open. Every item that
-fails stands in `signoff/pending` with its figure. `runs/signoff.csv` holds
-the run's main figures, written by `signoff run --record`. Figures below come from the runs in `runs/runs.csv`; the RTL and
-scripts of each run are those of commit 52bf215 unless the run says
-otherwise (route-3 ran on the scripts of d218790, whose flow files are unchanged
-since).
+modes (run eco-1). The design is **not signed off**: sign-off's `rtl`
+check fails, and every other check passes. The run read the pending list
+of an earlier commit, so its last line says `SIGNOFF FAIL` for the rows it
+asked to remove; with the pending list of this commit only `rtl` stays
+open. Every item that fails stands in `signoff/pending` with its figure,
+and `runs/signoff.csv` holds the run's main figures, written by `signoff
+run --record`.
+
+The rows below come from runs grt-3, route-3 and eco-1 in `runs/`, whose
+RTL and scripts are those of commit 52bf215 (route-3 ran on commit
+d218790, whose flow files up to the finish stage are the same), and from
+the bench on the RTL.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -79,8 +82,8 @@ reference model, the full RTL (frozen), the bench (twelve runs, with
 coverage and mutants at their bars), the floorplan with its checks, the
 clock trees and the SRAM clock schedule, routing to GDS with a scripted ECO,
 the hand-off views, every sign-off check but `rtl` (DRC and LVS included),
-and the project's own
-checks (each seen to fail on its bad input in `tests/cases/`).
+and the project's own checks (each seen to fail on its bad input in
+`tests/cases/`).
 
 Open: sign-off's `rtl` check, which leaves registers that synthesis merged
 or recoded unpaired (`signoff/pending` gives the diagnosis), and the
