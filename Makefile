@@ -36,7 +36,7 @@ chain_hash = $(shell echo $(1) | sha256sum | cut -c1-16)
 
 SYNTH_HASH := $(call chain_hash,$(call content_hash,$(RTL_FILES) constraints/vcb_func.sdc constraints/vcb_flow.sdc) $(call section_hash,Design) $(call section_hash,Synthesis))
 FLOORPLAN_HASH := $(call chain_hash,$(SYNTH_HASH) $(call content_hash,flow/floorplan.tcl flow/scan_swap.tcl flow/make_tracks.tcl flow/fastroute.tcl flow/macro_place.tcl flow/tapcell.tcl flow/pdn.tcl flow/layer_rc.tcl) $(call section_hash,Floorplan))
-PLACE_GP_HASH := $(call chain_hash,$(FLOORPLAN_HASH) $(call content_hash,flow/pins.tcl flow/scan_stitch.tcl flow/supplies.tcl) $(call section_hash,Placement))
+PLACE_GP_HASH := $(call chain_hash,$(FLOORPLAN_HASH) $(call content_hash,flow/pins.tcl flow/scan_stitch.tcl flow/port_buffers.tcl flow/supplies.tcl) $(call section_hash,Placement))
 PLACE_HASH := $(call chain_hash,$(PLACE_GP_HASH))
 CTS_HASH := $(call chain_hash,$(PLACE_HASH) $(call content_hash,flow/cts_pre.tcl flow/cts_post.tcl flow/reset_tree.tcl flow/clock_tree.tcl flow/clock_wires.tcl flow/shift_hold.tcl constraints/vcb_func.sdc constraints/vcb_shift.sdc) $(call section_hash,Clock tree))
 GRT_HASH := $(call chain_hash,$(CTS_HASH) $(call content_hash,flow/fastroute.tcl flow/supplies.tcl) $(call section_hash,Global routing))

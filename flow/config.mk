@@ -55,7 +55,7 @@ export PDN_TCL = flow/pdn.tcl
 
 export PRE_IO_PLACEMENT_TCL = flow/pins.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = flow/scan_stitch.tcl
-export POST_GLOBAL_PLACE_TCL = flow/supplies.tcl
+export POST_GLOBAL_PLACE_TCL = flow/port_buffers.tcl
 export POST_DETAIL_PLACE_TCL = flow/supplies.tcl
 export PLACE_DENSITY = 0.60
 
