@@ -393,11 +393,13 @@ xcheck-netlist-selftest: eco
 bench:
 	tb/run.sh
 
-# The scrub_hold test against its bad inputs: port writes let into the scrub
-# hold, and a second pass scheduled too late to meet the hold
+# The directed bench runs against their bad inputs: port writes let into the
+# scrub hold, a second pass scheduled too late to meet the hold, and a frame
+# reader that ignores issue_done
 bench-selftest:
 	tests/cases/scrub_hold_fault.sh
 	tests/cases/scrub_hold_miss.sh
+	tests/cases/last_read_fault.sh
 
 model:
 	$(MAKE) -C model/murphi

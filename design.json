@@ -93,6 +93,7 @@
       "+test=reset_dl_cfg",
       "+test=reset_all +verilator+rand+reset+2",
       "+test=ecc,scrub_hold",
+      "+test=last_read",
       "+test=short_flush",
       "+test=classes",
       "+test=full_buffer",

@@ -4,11 +4,10 @@ Verification
 
 The top-level bench (``tb/``) is written from this specification and drives
 ``vcb`` only at its ports. ``tb/run.sh`` (``make bench``) builds it with
-Verilator and makes the same twelve runs that ``design.json`` lists for
+Verilator and makes the same thirteen runs that ``design.json`` lists for
 sign-off. One of them holds two tests in turn (``+test=ecc,scrub_hold``), so
-the bench has thirteen tests. Sign-off's ``bench`` check reports 12.8 s of
-simulation for the twelve runs together, and its ``bench``, ``coverage`` and
-``mutants`` checks pass on them. This page lists what the bench does not
+the bench has fourteen tests. Sign-off's ``bench``, ``coverage`` and
+``mutants`` checks pass on them (figures under Surviving mutants). This page lists what the bench does not
 reach, so that nobody takes a passing run for more than it is.
 
 A run names its tests in ``+test``, separated by commas. Each test starts
@@ -18,12 +17,14 @@ Between two tests the bench turns its monitors off for two ``clk_dl``
 cycles and sets its own knobs back to their defaults, so the second test
 starts as it would at time 0.
 
-The local build also binds ``tb/tb_probes.sv`` into every bank. It counts
-scrub write-backs that meet a waiting port write to the scrubbed word, and
-``scrub_hold`` fails when it counts none. Nothing else in the bench looks
+The local build also binds ``tb/tb_probes.sv`` into every bank and into the
+frame reader. It counts scrub write-backs that meet a waiting port write to
+the scrubbed word, and grants of a frame's last read with fewer than two
+words reserved. ``scrub_hold`` and ``last_read`` fail when their count is
+zero. Nothing else in the bench looks
 inside the design. Sign-off builds the bench without the probe, because a
 bench there must not reach into the design, and the run then says in its log
-that the meetings were not counted.
+that the cases were not counted.
 
 Scrub hold against a port write
 ===============================
@@ -89,10 +90,14 @@ passing without a meeting.
 Surviving mutants
 =================
 
-The default draw, run on the twelve runs above, caught 29 of 30 mutants over
-all modules and 18 of 20 in control logic, with one more proved equivalent.
-The ``--seed 1`` draw was last run before ``scrub_hold`` joined the ``ecc``
-run, and caught the same counts. The survivors, and why no port-level test
+The default draw, run on the thirteen runs above (``signoff run --only
+bench,coverage,mutants`` once ``last_read`` had joined them), caught 29 of
+30 mutants over all modules and 19 of 20 in control logic, with one more
+proved equivalent. ``last_read`` killed the control survivor of earlier
+draws (``issue_done`` never set in the frame reader, see below). In the same
+run line coverage was 100% and branch coverage 99.35% (460 of 463). The
+``--seed 1`` draw was last run before ``scrub_hold`` joined the ``ecc`` run,
+and caught 29 of 30 and 18 of 20 then. The survivors, and why no port-level test
 reaches them:
 
 .. list-table::
@@ -114,16 +119,12 @@ reaches them:
        synchronizer, and a reset pulse that holds no ``clk_core`` edge. Both
        lie outside functional operation and the minimum reset length. A
        copy of the RTL with ``rid`` unreset in every bank passed the twelve
-       runs, and its ``rid`` never differed from a reset copy at a clock
+       runs of the bench before ``last_read``, and its ``rid`` never differed from a reset copy at a clock
        edge outside reset.
    * - ``deq_fire`` without its count check
      - It matters only if the reader dequeues an empty channel. The reader
        dequeues exactly the cells of the scheduler's snapshot, and nothing
        else dequeues, so no input reaches it.
-   * - ``issue_done`` never set (frame reader)
-     - It matters only when fewer than two words are reserved as a frame's
-       last read is granted. See the next section. No stimulus was found and
-       no proof was made.
    * - ``evt_scrub_pass`` never reset (seed 1)
      - Observable in principle: a core reset in the one cycle in which a walk
        ends. That cycle comes 32,768 cycles after reset and was not
@@ -138,54 +139,73 @@ reaches them:
 The reader's last read
 ----------------------
 
-Without ``issue_done`` the reader issues one more read in the cycle that its
-last read is granted, whenever fewer than two words are reserved then, and
-the framer would take that stray word. The reserved count falls only when
-the framer takes a word, at most every second cycle, and the bank holds a
-reader request back for one cycle at a time (the scrub grant, and a
-write-back four cycles later).
+The frame reader keeps two reads in flight. Once it has issued the last read
+of a frame, ``issue_done`` stops it from issuing again in the cycle that read
+is granted. Without it the reader issues one read past the frame whenever
+fewer than two words are reserved at that grant, and the stray word opens
+the next data frame.
 
-Once the output FIFO is full, the framer takes a word for every two free
-entries, at least four cycles apart. We expect the word reserved before the
-last one to be taken three or more cycles after the last read is issued
-then, which the bank's one-cycle delays cannot cover. Right after a downlink
-reset the FIFO is empty and the framer takes words in pairs two cycles
-apart. In the runs below, the last word of a frame (word 7 of a cell) came
-second in such a pair, which leaves two words reserved at its grant.
+The framer takes a word at most every second cycle, so the case needs a bank
+to hold the last read back by a cycle just as the word before it is taken.
+Right after a downlink reset the output FIFO is empty and the framer waits
+for every word. The even and the odd words of a cell then come back as two
+interleaved streams, seven cycles apart within each. The framer takes an
+even word and the odd word after it two cycles apart and waits five cycles
+for the next even word. A scrub read that holds back an odd word moves the
+odd stream one cycle later. After three such holds, word 6 of a cell is
+taken two cycles after word 5, and a fourth hold on word 7 of the frame's
+last cell grants it with one word reserved.
 
-What was tried:
+With the scrubber running, its slots never line up this way. A development
+bench of the reader, the banks, the scrubber, the framer and the downlink
+FIFO saw no such grant in 173,476 last reads, with random downlink resets,
+stalls and scrub write-backs. That bench is not kept. The scrubber can be
+stopped at the end of any slot and started again (``CTRL.scrub_en``),
+however, so the case can be reached, and ``last_read`` does so:
+
+* The scrubber is stopped before the sweep ends, so its next four reads go
+  to banks 0 to 3, which hold words 1, 3, 5 and 7 of a cell.
+* A 320-byte packet is queued as a 5-cell frame while ``dl_hold`` keeps the
+  FIFO full. Two downlink resets make it the next descriptor.
+* A third downlink reset is released so that the framer takes the
+  descriptor on a core cycle where a scrub read can follow 28 cycles later.
+  ``scrub_en`` is written on ``clk_cfg``, so a scrub read can start only on
+  every second core cycle.
+* Four pulses of ``scrub_en`` start one scrub read each, 28, 64, 100 and
+  136 cycles after the descriptor is taken. They fall on word 1 of cell 1,
+  word 3 of cell 2, word 5 of cell 3 and word 7 of cell 4.
+* A 128-byte packet follows on the same channel and must arrive intact.
+
+In the local build a probe counts the grants of a frame's last read with
+fewer than two words reserved, and the test fails when it counts none.
 
 .. list-table::
    :header-rows: 1
-   :widths: 60 20 20
+   :widths: 40 20 40
 
-   * - Stimulus (scrubbing on, one port, frame timeout 1)
-     - Last reads granted
-     - Fewer than two reserved
-   * - Downlink resets 1.37 ns apart in phase, 64-byte packets at 30% and
-       45% of the port rate, 1,000 resets each
-     - 6,147
-     - 0
-   * - One packet of 2 to 12 cells whose frame is the first after the
-       reset, the reset moved by one core cycle over 64 trials for each size
-     - 704
-     - 0
-   * - As above with 4, 7 and 10 cells and ``dl_ready`` high 60% and 85%
-       of the time, 100 trials each
-     - 600
-     - 0
+   * - Input
+     - Result
+     - Figures
+   * - RTL as it is
+     - Pass
+     - One last read granted with one word reserved, at 33,211 ns
+   * - Reader that ignores ``issue_done``
+       (``tests/cases/issue_done_stuck.patch``)
+     - Fail
+     - The 128-byte packet arrives behind the first word of the 320-byte
+       packet: "packet mismatch after 1 good packets"
 
-In the last two sets, no frame's last read was granted in a cycle in which
-the framer took a word, which is what a one-cycle bank delay would need. A cover
-property on ``frame_reader`` alone, with grants held back only in the
-scrubber's slots and the framer taking words at least two cycles apart,
-reaches the condition in 32 cycles (the framer waits three cycles with a
-word buffered, then takes two words two cycles apart). So the reader's own
-interface does not keep the count at two, and a proof has to include the
-framer and the output FIFO. The same cover with the framer's RTL and a FIFO
-that drains at most every second cycle found no trace up to 57 cycles, which
-is short of a frame and proves nothing. These runs used a development bench
-and are not kept.
+``tests/cases/last_read_fault.sh`` applies the patch to a copy in the build
+folder, makes the ``last_read`` run on both copies, and passes only when the
+copy fails as shown. The same result holds for six other bench seeds and for
+a build without probes.
+
+The test relies on fixed latencies: the framer takes the descriptor four
+core cycles after the write side sees the release, a ``CTRL`` write reaches
+the scrubber in nine core cycles, and the bank reads in four. It also relies
+on the scrubber's walk order. If any of these changes, the scrub reads miss,
+and the local build fails on the probe count instead of passing without the
+case.
 
 Scan shift simulation
 =====================

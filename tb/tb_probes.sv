@@ -33,3 +33,26 @@ bind bank tb_scrub_meeting u_scrub_meeting (
   .write_back      (write_back),
   .scrub_read_addr (scrub_read_addr)
 );
+
+// The last read of a frame granted with fewer than two words reserved
+module tb_short_last_read (
+  input logic       clk,
+  input logic [3:0] bank_req,
+  input logic [3:0] bank_gnt,
+  input logic       request_final,
+  input logic [1:0] reserved
+);
+
+  always @(posedge clk) begin
+    if ((bank_req & bank_gnt) != '0 && request_final && reserved != 2'd2) vcb_tb_pkg::short_last_reads++;
+  end
+
+endmodule
+
+bind frame_reader tb_short_last_read u_short_last_read (
+  .clk           (clk),
+  .bank_req      (bank_req),
+  .bank_gnt      (bank_gnt),
+  .request_final (request_final),
+  .reserved      (reserved)
+);

@@ -492,6 +492,7 @@ module vcb_tb;
     instruments_reset();
     downlink_stats_reset();
     scrub_meetings = 0;
+    short_last_reads = 0;
     #2.2;
     all_resets(reset_length);
     checking = 1;
@@ -1495,6 +1496,94 @@ module vcb_tb;
     end_run();
   endtask
 
+  // Last read of a frame granted with one word reserved. Right after a
+  // downlink reset the framer waits for every word of a frame, and with two
+  // reads in flight the even and the odd words of a cell come back as two
+  // interleaved streams. A scrub read that holds back an odd word for a cycle
+  // moves the odd stream one cycle later. After three such holds word 6 of a
+  // cell is taken two cycles after word 5, and a fourth hold, on word 7 of the
+  // last cell, lets word 6 go before word 7 is granted. The reader must not
+  // issue another read in that grant cycle, or its word would open the next
+  // frame, which the second packet shows.
+  task automatic test_last_read();
+    int plan [8] = '{22, 36, 58, 72, 94, 108, 130, 144};
+    longint first_edge;
+    begin_run(900, 1);
+    simple_mapping();
+    reg_write(A_FLUSH_TIMEOUT, 100);
+    reg_write(A_FRAME_TIMEOUT, 64);
+
+    // A 5-cell frame queued while the full FIFO holds the framer
+    dl_hold = 1;
+    core_wait(400);
+    ing_plan[0].push_back(make_packet(0, 1, 320, 1));
+    wait_instruments_idle();
+    core_wait(2000);
+
+    // The reader already holds two idle descriptors. Each downlink reset
+    // drops the framer's idle frame and starts the next descriptor, and the
+    // slot that this frees takes the 5-cell frame, so after two resets it is
+    // the next descriptor.
+    downlink_reset();
+    core_wait(300);
+    downlink_reset();
+    core_wait(300);
+
+    // Third reset. scrub_en is written on clk_cfg, so a scrub read can start
+    // only on every second core cycle. The framer takes the descriptor four
+    // core cycles after the first core edge past the second clk_dl edge after
+    // the release, and the release is placed so that this core edge is also a
+    // clk_cfg edge. A clk_dl edge within 1 ns of a core edge is passed over,
+    // since the write side's reset synchronizer could then take either edge.
+    note("downlink reset");
+    dl_fall = $realtime;
+    rst_dl_n = 0;
+    dl_hold = 0;
+    #(reset_length);
+    forever begin
+      realtime second_edge;
+      int core_edge;
+      @(posedge clk_dl);
+      second_edge = $realtime + 40.0;
+      core_edge = int'($ceil((second_edge / (core_period / 2.0) - 1.0) / 2.0));
+      if (core_edge % 2 == 0 && (2 * core_edge + 1) * core_period / 2.0 - second_edge > 1.0 &&
+          second_edge - (2 * core_edge - 1) * core_period / 2.0 > 1.0) break;
+    end
+    #1.0;
+    rst_dl_n = 1;
+    repeat (2) @(posedge clk_dl);
+    @(posedge clk_core);
+    #0.1;
+    if (!clk_cfg) fail("downlink reset released on the wrong clk_cfg phase");
+    first_edge = core_cycles;
+
+    // One scrub read per pulse of scrub_en. The scrubber was stopped at the
+    // start of its walk, so its reads go to banks 0 to 3 in turn, where words
+    // 1, 3, 5 and 7 of a cell lie. A CTRL write reaches the scrubber nine core
+    // cycles after it is issued, so the reads fall 28, 64, 100 and 136 cycles
+    // after the descriptor is taken, on word 1 of cell 1, word 3 of cell 2,
+    // word 5 of cell 3 and word 7 of cell 4. Each pulse ends before the
+    // scrubber comes round to its next slot.
+    foreach (plan[i]) begin
+      while (core_cycles < first_edge + plan[i]) @(posedge clk_core);
+      #0.5;
+      reg_write(A_CTRL, i % 2 == 0);
+    end
+    core_wait(400);
+    if (probes_bound) begin
+      note($sformatf("last reads granted with one word reserved: %0d", short_last_reads));
+      if (short_last_reads == 0) fail("the last read of the frame was granted with two words reserved");
+    end else begin
+      note("built without probes: last reads granted with one word reserved not counted");
+    end
+
+    // The next data frame must start with its own first word
+    ing_plan[0].push_back(make_packet(0, 1, 128, 2));
+    drain();
+    check_counters();
+    end_run();
+  endtask
+
   // Register file over AXI4-Lite
   task automatic axi_access(bit write, logic [11:0] addr, logic [31:0] value, logic [3:0] strobe,
                             output logic [31:0] data, output logic [1:0] result);
@@ -1940,7 +2029,7 @@ module vcb_tb;
     end
     foreach (tests[i]) begin
       if (!(tests[i] inside {"workload", "packets", "reset_core", "reset_ing", "reset_dl_cfg", "reset_all", "ecc",
-                             "short_flush", "classes", "full_buffer", "axi", "backpressure", "scrub_hold"})) begin
+                             "short_flush", "classes", "full_buffer", "axi", "backpressure", "scrub_hold", "last_read"})) begin
         test_name = list;
         fail($sformatf("unknown test %s", tests[i]));
       end
@@ -2010,6 +2099,10 @@ module vcb_tb;
   initial forever begin
     @(test_start);
     if (selected == "scrub_hold") test_scrub_hold();
+  end
+  initial forever begin
+    @(test_start);
+    if (selected == "last_read") test_last_read();
   end
 
 endmodule

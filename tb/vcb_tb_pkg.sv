@@ -53,6 +53,7 @@ package vcb_tb_pkg;
   // Internal events, counted only when the local build binds tb_probes.sv
   bit probes_bound = 0;
   int scrub_meetings = 0;
+  int short_last_reads = 0;
 
   // When each reset pin last fell. A monitor skips the edge at that very time,
   // since the pin and the clock change together there.
