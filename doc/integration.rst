@@ -326,9 +326,10 @@ own on-chip variation to those (5% of the input path and of the clock
 latency behind each figure, early and late as the check needs), or derate
 the models' checks.
 The setup and hold figures are single values, made at the input slews that
-an ``sg13g2_buf_4`` gives at each pin. A slower chip driver, or a long wire
-just inside a pin (which the model can only carry as a lumped pin
-capacitance), moves them by some tens of picoseconds. In shift mode the
+an ``sg13g2_buf_4`` gives at each pin. A much slower chip driver moves them.
+Every data pin drives, or is driven by, one buffer placed beside it, so no
+long wire lies on a port net, where a model could only carry it as a lumped
+pin capacitance. In shift mode the
 tester clock enters at all four clock pins, and the model gives each arc to
 all four, so the chip's skew between those pins adds to each shift arc.
 

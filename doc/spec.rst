@@ -1075,6 +1075,13 @@ Pins
      - ``mmc_*``
      - At mid-height
 
+Every data pin has one buffer, placed beside the pin after global placement,
+so the wire to the logic lies behind that buffer and the port net is a few
+micrometres long. The chip then sees a pin capacitance that the timing
+models hold exactly. In run rebuild-1 the placer had pulled these buffers up
+to 750 um towards their logic, and four of port 1's inputs differed from
+flat timing by up to 34 ps in the models.
+
 Power grid
 ----------
 
