@@ -18,7 +18,7 @@ STAMPS = $(FLOW_WORK)/stamps
 .PHONY: all synth floorplan place-gp place cts grt route finish eco bench bench-selftest model early signoff ci \
 	timing-place timing-cts timing-final clock-schedule sram-hold layout-image check-floorplan check-floorplan-gp selftest \
 	check-floorplan-selftest clock-schedule-selftest scan-shift scan-shift-selftest views views-selftest xcheck xcheck-selftest \
-	xcheck-netlist xcheck-netlist-selftest reset-timing checks checks-selftest clock-schedule-final sram-hold-final clean-flow
+	xcheck-netlist xcheck-netlist-selftest rid-reset reset-timing checks checks-selftest clock-schedule-final sram-hold-final clean-flow
 
 all: finish
 
@@ -401,6 +401,15 @@ bench-selftest:
 	tests/cases/scrub_hold_miss.sh
 	tests/cases/last_read_fault.sh
 
+# Proof that the banks' rid needs no reset behind the core reset
+# synchronizer. The bad inputs (test_mode free, no power-on reset) are tasks
+# of the same file that must fail, and sby exits non-zero when any task ends
+# otherwise than expected, a time-out or a tool error included.
+FORMAL = build/formal
+rid-reset:
+	@command -v sby > /dev/null || { echo "sby not found"; exit 1; }
+	sby -j 2 -f --prefix $(FORMAL)/rid_reset formal/rid_reset/rid_reset.sby
+
 model:
 	$(MAKE) -C model/murphi
 
@@ -422,13 +431,14 @@ signoff: eco
 	exit $$status
 
 # Continuous integration: the reference model's tests, the four-state
-# simulation and its bad input, lock, design, bench, coverage and mutants,
-# then the flow through global placement with its floorplan check, the
-# checks' own bad inputs, the four-state simulation of the placed netlist and
-# the early sign-off run on the globally placed database
+# simulation and its bad input, the rid proof with its bad inputs, lock,
+# design, bench, coverage and mutants, then the flow through global
+# placement with its floorplan check, the checks' own bad inputs, the
+# four-state simulation of the placed netlist and the early sign-off run on
+# the globally placed database
 ci:
 	python3 -m pytest -q tests
-	$(MAKE) xcheck xcheck-selftest
+	$(MAKE) xcheck xcheck-selftest rid-reset
 	signoff run signoff/vcb.toml --only lock,design,bench,coverage,mutants -j $(NUM_CORES) --out build/signoff/ci_function
 	$(MAKE) place-gp
 	$(MAKE) check-floorplan-gp check-floorplan-selftest

@@ -107,20 +107,27 @@ reaches them:
    * - Mutant
      - Reason
    * - ``u_bank0.rid`` never reset
-     - Without its reset, ``rid`` copies ``read2_id`` at every ``clk_core``
-       edge, and ``read2_id`` is held at zero while the core reset is
-       asserted (``rtl/bank.sv``, lines 200 to 213). The synchronizer keeps
-       the core reset asserted until the second ``clk_core`` edge after
-       ``rst_core_n`` rises (``rtl/vcb_reset_sync.sv``, lines 13 to 21), so
-       ``rid``, and with it ``rvalid`` (``rtl/bank.sv``, line 221), is zero
-       at every release, whatever the length of the reset and whatever read
-       was in flight. A stale ``rid`` could reach the reader and the
-       scrubber only with ``test_mode`` at 1, which bypasses the
-       synchronizer, and a reset pulse that holds no ``clk_core`` edge. Both
-       lie outside functional operation and the minimum reset length. A
-       copy of the RTL with ``rid`` unreset in every bank passed the twelve
-       runs of the bench before ``last_read``, and its ``rid`` never differed from a reset copy at a clock
-       edge outside reset.
+     - The mutant ties the reset pin of ``rid`` inactive, and ``rid`` then
+       copies ``read2_id`` at every ``clk_core`` edge. ``read2_id`` is zero
+       while the core reset is asserted. The synchronizer releases that reset
+       only at the second ``clk_core`` edge after ``rst_core_n`` rises, so the
+       mutant's ``rid`` is already zero when the reset ends.
+       ``formal/rid_reset/rid_reset.sby`` proves this by k-induction (``make
+       rid-reset``, under a minute). Two banks, one of them mutated, share
+       their inputs and a core reset from ``vcb_reset_sync`` with
+       ``test_mode`` at 0. The clock and ``rst_core_n`` are free after a
+       power-on reset, which includes later resets of any length and pulses
+       between two edges. Outside the core reset, ``rid`` and ``rvalid`` are
+       equal in the two banks. The macro outputs are free, and both banks
+       hold the same read word, because ``rid`` feeds no other logic in the
+       bank. With ``test_mode`` free, the check fails on a reset pulse that
+       holds no ``clk_core`` edge, which lies outside functional operation.
+       Note that removing only the ``rid <= '0`` line would make a different
+       mutant, which holds ``rid`` through the reset and fails the proof.
+       The proof stops at the bank's ports. Until the first edge inside a
+       reset, the mutant still shows its last ``rid``, and the frame reader
+       can store that word in its return buffer. That entry is written again
+       before it is read.
    * - ``deq_fire`` without its count check
      - It matters only if the reader dequeues an empty channel. The reader
        dequeues exactly the cells of the scheduler's snapshot, and nothing

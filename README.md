@@ -106,14 +106,14 @@ described in the integration notes.
 The project needs these installed tools: the `signoff` command (the
 project's sign-off; only `SIGNOFF PASS` is signed off), OpenROAD-flow-scripts
 with OpenROAD and Yosys (with `read_slang`), Verilator, Icarus Verilog,
-KLayout with its Python module, Python 3 with pytest, and rumur for the
-protocol models. The IHP SG13G2 kit is read from `$PDK_ROOT`.
+KLayout with its Python module, Python 3 with pytest, SymbiYosys with z3,
+and rumur for the protocol models. The IHP SG13G2 kit is read from `$PDK_ROOT`.
 
 ## Use
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model tests, four-state simulation and its bad input, sign-off `lock`, `design`, `bench`, `coverage` and `mutants`, the flow through global placement, the floorplan checks with their bad inputs, the four-state simulation of the placed netlist and the early sign-off run |
+| `make ci` | the test command: model tests, four-state simulation and its bad input, the `rid` proof, sign-off `lock`, `design`, `bench`, `coverage` and `mutants`, the flow through global placement, the floorplan checks with their bad inputs, the four-state simulation of the placed netlist and the early sign-off run |
 | `make bench` | the thirteen bench runs in Verilator; `make bench-selftest` runs `scrub_hold` and `last_read` on their bad inputs |
 | `make model` | the Murphi protocol models (outside CI) |
 | `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `finish` | flow stages into `build/flow/` |
@@ -121,6 +121,7 @@ protocol models. The IHP SG13G2 kit is read from `$PDK_ROOT`.
 | `make views` | hand-off views into `build/views/`: GDS, LEF (read back against the GDS), netlists, SPEF per corner, Liberty per mode and corner (compared with flat timing), SDC per mode, the skew schedule |
 | `make signoff` | every stage to the final layout, then `signoff run signoff/vcb.toml --record` with the views and the project's own checks beside it |
 | `make checks`, `reset-timing`, `scan-shift`, `xcheck`, `xcheck-netlist`, `clock-schedule-final`, `sram-hold-final` | the own checks one by one; each has a `-selftest` target or a bad input in `tests/cases/` |
+| `make rid-reset` | the proof that the banks' read-result number needs no reset of its own, with its two bad inputs (SymbiYosys) |
 | `python3 -m pytest -q tests` | the reference model's tests |
 
 `build/` holds every result and is not committed.
