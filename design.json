@@ -93,8 +93,7 @@
       "+test=reset_dl_cfg",
       "+test=reset_all +verilator+rand+reset+2",
       "+test=ecc,scrub_hold",
-      "+test=last_read",
-      "+test=short_flush",
+      "+test=short_flush,last_read",
       "+test=classes",
       "+test=full_buffer",
       "+test=axi",

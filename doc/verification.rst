@@ -4,9 +4,10 @@ Verification
 
 The top-level bench (``tb/``) is written from this specification and drives
 ``vcb`` only at its ports. ``tb/run.sh`` (``make bench``) builds it with
-Verilator and makes the same thirteen runs that ``design.json`` lists for
-sign-off. One of them holds two tests in turn (``+test=ecc,scrub_hold``), so
-the bench has fourteen tests. Sign-off's ``bench``, ``coverage`` and
+Verilator and makes the same twelve runs that ``design.json`` lists for
+sign-off, the most that the specification allows. Two of them hold two
+tests in turn (``+test=ecc,scrub_hold`` and ``+test=short_flush,last_read``),
+so the bench has fourteen tests. Sign-off's ``bench``, ``coverage`` and
 ``mutants`` checks pass on them (figures under Surviving mutants). This page lists what the bench does not
 reach, so that nobody takes a passing run for more than it is.
 
@@ -90,7 +91,7 @@ passing without a meeting.
 Surviving mutants
 =================
 
-The default draw, run on the thirteen runs above (``signoff run --only
+The default draw, run on the twelve runs above (``signoff run --only
 bench,coverage,mutants`` once ``last_read`` had joined them), caught 29 of
 30 mutants over all modules and 19 of 20 in control logic, with one more
 proved equivalent. ``last_read`` killed the control survivor of earlier
@@ -195,17 +196,18 @@ fewer than two words reserved, and the test fails when it counts none.
      - Figures
    * - RTL as it is
      - Pass
-     - One last read granted with one word reserved, at 33,211 ns
+     - One last read granted with one word reserved
    * - Reader that ignores ``issue_done``
        (``tests/cases/issue_done_stuck.patch``)
      - Fail
      - The 128-byte packet arrives behind the first word of the 320-byte
        packet: "packet mismatch after 1 good packets"
 
-``tests/cases/last_read_fault.sh`` applies the patch to a copy in the build
-folder, makes the ``last_read`` run on both copies, and passes only when the
-copy fails as shown. The same result holds for six other bench seeds and for
-a build without probes.
+The test runs second in the ``short_flush`` run, since the specification
+allows twelve runs. ``tests/cases/last_read_fault.sh`` applies the patch to
+a copy in the build folder, makes that run on both copies, and passes only
+when the copy fails as shown. Run on its own, the test gave the same result
+for six other bench seeds and for a build without probes.
 
 The test relies on fixed latencies: the framer takes the descriptor four
 core cycles after the write side sees the release, a ``CTRL`` write reaches

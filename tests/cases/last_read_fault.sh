@@ -24,7 +24,7 @@ if ! BUILD_DIR=$scratch/good/tb RTL_DIR=$scratch/good/rtl tb/run.sh last_read; t
 fi
 
 BUILD_DIR=$scratch/bad/tb RTL_DIR=$scratch/bad/rtl tb/run.sh last_read
-log=$scratch/bad/tb/run.last_read.log
+log=$scratch/bad/tb/run.short_flush,last_read.log
 if [[ ! -f $log ]]; then
   echo "the bench did not run on the faulty copy"
   exit 1

@@ -81,7 +81,7 @@ Excerpts of the reports are in `runs/rebuild-1/`.
 
 Closed: the specification and review table, the protocol models, the
 reference model, the RTL (frozen, duplicate registers removed), the bench
-(thirteen runs holding fourteen tests, PC4 and the reader's last-read
+(twelve runs holding fourteen tests, PC4 and the reader's last-read
 case reached on purpose, coverage and mutants at their bars), the floorplan with its checks, the clock trees with
 the clock-path transition limit and the SRAM clock schedule, the reset
 trees, routing to GDS with a scripted ECO run end to end, every sign-off
@@ -114,7 +114,7 @@ and rumur for the protocol models. The IHP SG13G2 kit is read from `$PDK_ROOT`.
 | command | what it does |
 |---|---|
 | `make ci` | the test command: model tests, four-state simulation and its bad input, the `rid` proof, sign-off `lock`, `design`, `bench`, `coverage` and `mutants`, the flow through global placement, the floorplan checks with their bad inputs, the four-state simulation of the placed netlist and the early sign-off run |
-| `make bench` | the thirteen bench runs in Verilator; `make bench-selftest` runs `scrub_hold` and `last_read` on their bad inputs |
+| `make bench` | the twelve bench runs in Verilator; `make bench-selftest` runs `scrub_hold` and `last_read` on their bad inputs |
 | `make model` | the Murphi protocol models (outside CI) |
 | `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `finish` | flow stages into `build/flow/` |
 | `make eco` | the ECO rounds on the routed design; the final layout is `build/flow/results/ihp-sg13g2/vcb/eco/6_final.*` |
