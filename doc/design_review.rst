@@ -102,8 +102,8 @@ other checks is kept in the run records and the sign-off reports, not here.
        area take the rest.
      - Hold report to every SRAM input at slow and fast after the first
        clock tree, with launch latencies, and the hold-buffer share script.
-       On the final layout (run rebuild-1) the worst is +0.181 ns at slow
-       and +0.083 ns at fast, and hold buffers take 0.17% of cell area. The
+       On the final layout (run release-1) the worst is +0.261 ns at slow
+       and +0.118 ns at fast, and hold buffers take 0.15% of cell area. The
        skew schedule of the hand-off views (``make views``) lists every
        SRAM clock pin against its plan at slow and fast.
    * - R9
@@ -112,9 +112,9 @@ other checks is kept in the run records and the sign-off reports, not here.
      - minor
      - The enables get a budget of their own, with logic and wire under
        5.5 ns.
-     - Placed timing report to the enable pins at slow. On the layout of
-       run eco-1 the enables arrived by 4.82 ns with at least 4.0 ns of
-       setup slack. Sign-off's ``slack`` check times them on every run.
+     - Timing report to the enable pins at slow (``make sram-hold-final``).
+       On the final layout of run release-1 the enables arrived by
+       4.79 ns with at least 4.1 ns of setup slack. Sign-off's ``slack`` check times them on every run.
    * - R10
      - The ``clk_cfg`` tree must stay under 2.7 ns and still match the
        ``clk_core`` register mean, which capped that mean at 2.35 ns.
@@ -122,8 +122,8 @@ other checks is kept in the run records and the sign-off reports, not here.
      - The ``clk_core`` mean is 2.4 ns, with ``clk_cfg`` within 0.3 ns of it.
      - Latency report of each clock at slow after the first clock tree,
        and the skew schedule of the hand-off views. On the final layout
-       (run rebuild-1) the ``clk_core`` mean is 2.502 ns and the ``clk_cfg``
-       mean 0.227 ns below it.
+       (run release-1) the ``clk_core`` mean is 2.520 ns and the ``clk_cfg``
+       mean 0.263 ns below it.
    * - R11
      - Found while fixing R2. With 16 channels, each holding 15 queued cells
        and one open cell, all 256 cells are held, no channel can reach a full

@@ -8,10 +8,9 @@ constraints and skew schedule. These notes give what the chip must provide
 around it and what it may rely on. Ports, handshakes and registers are
 specified in the interface specification.
 
-Figures that come from a layout run are collected in `Figures of the last
-run`_ at the end, each with the run that made it. They are from run
-rebuild-1 and will be replaced by the release run's. Everything else here is
-the plan and holds for every run.
+Figures that come from a layout run are collected in `Figures of the
+release run`_ at the end, each with the run that made it. Everything else
+here is the plan and holds for every run.
 
 Clocks
 ======
@@ -52,7 +51,7 @@ Each clock pin of the block sees the mean latency of its registers, and
 every port budget below counts from that mean arrival. The chip's clock tree
 should therefore balance each pin as a sink with the register mean as its
 insertion delay, not as a leaf. The measured means are in `Figures of the
-last run`_ and, for each run, in the skew schedule view.
+release run`_ and, for each run, in the skew schedule view.
 
 The twelve SRAM clock pins (``A_CLK`` of the eight single-port macros,
 ``A_CLK`` and ``B_CLK`` of the two two-port macros) are clocked early on
@@ -270,7 +269,7 @@ The block's drop is measured from its TopMetal1 pins at the power of the
 sustained workload, and the chip's drop from its pads to those pins adds to
 it. The chip's grid may therefore take 3% less the block's own drop on each
 rail. The block's drop and its current density against the technology
-LEF's DC limits are in `Figures of the last run`_.
+LEF's DC limits are in `Figures of the release run`_.
 
 Views
 =====
@@ -333,12 +332,12 @@ pin capacitance. In shift mode the
 tester clock enters at all four clock pins, and the model gives each arc to
 all four, so the chip's skew between those pins adds to each shift arc.
 
-Figures of the last run
-=======================
+Figures of the release run
+==========================
 
-Run rebuild-1 is the last full run (see its run record). Every figure below
-will be replaced by the release run's. Figures marked as estimates rest on
-the typical corner only or on vectorless activity.
+Run release-1 is the release run (commit c7f3a21, see its run record).
+Figures marked as estimates rest on the typical corner only or on
+vectorless activity.
 
 .. list-table::
    :header-rows: 1
@@ -348,52 +347,50 @@ the typical corner only or on vectorless activity.
      - Value
      - Run
    * - ``clk_core`` register latency, slow
-     - mean 2.502 ns (2.291 to 2.690)
-     - rebuild-1
+     - mean 2.520 ns (2.335 to 2.687)
+     - release-1
    * - ``clk_core`` register latency, fast
-     - mean 1.103 ns (0.996 to 1.190)
-     - rebuild-1
+     - mean 1.113 ns (1.020 to 1.197)
+     - release-1
    * - ``clk_cfg`` register latency, slow and fast
-     - mean 2.275 ns (2.237 to 2.368), 0.999 ns (0.970 to 1.029)
-     - rebuild-1
+     - mean 2.257 ns (2.239 to 2.352), 0.991 ns (0.982 to 1.020)
+     - release-1
    * - ``clk_ing`` register latency, slow and fast
-     - mean 2.276 ns (2.210 to 2.464), 0.994 ns (0.959 to 1.058)
-     - rebuild-1
+     - mean 2.305 ns (2.248 to 2.479), 1.012 ns (0.985 to 1.065)
+     - release-1
    * - ``clk_dl`` register latency, slow and fast
-     - mean 2.293 ns (2.281 to 2.407), 0.986 ns (0.980 to 1.018)
-     - rebuild-1
-   * - SRAM clock pins, slow (plan 1.402 ns)
-     - 1.304 to 1.508 ns, -99 to +105 ps from plan
-     - rebuild-1
-   * - SRAM clock pins, fast (plan 0.643 ns)
-     - 0.581 to 0.658 ns, -62 to +15 ps from plan (SRAMs at -55 C)
-     - rebuild-1
+     - mean 2.294 ns (2.282 to 2.404), 0.985 ns (0.980 to 1.017)
+     - release-1
+   * - SRAM clock pins, slow (plan 1.420 ns)
+     - 1.375 to 1.494 ns, -45 to +73 ps from plan
+     - release-1
+   * - SRAM clock pins, fast (plan 0.653 ns)
+     - 0.596 to 0.657 ns, -57 to +4 ps from plan (SRAMs at -55 C)
+     - release-1
    * - Worst clock-network pin slew, slow and fast
-     - 0.198 ns and 0.144 ns (limit 0.25 ns)
-     - rebuild-1
+     - 0.179 ns and 0.128 ns (limit 0.25 ns)
+     - release-1
    * - Setup slack, ``func``, slow
-     - +0.320 ns
-     - rebuild-1
+     - +0.243 ns
+     - release-1
    * - Hold slack, fast
-     - +0.058 ns in ``func``, +0.035 ns in ``shift``
-     - rebuild-1
+     - +0.052 ns in ``func``, +0.022 ns in ``shift``
+     - release-1
    * - Scan chains
      - 8 chains of 994 to 996 flops, 20 lockup latches, shift simulation
        passes with every flop at its defined position
-     - rebuild-1
+     - release-1
    * - Static IR drop per rail, from the TopMetal1 pins
-     - ``VDD`` 1.23 mV (0.10%), ``VSS`` 1.10 mV (0.09%), sign-off ``ir``
-     - rebuild-1
+     - ``VDD`` 1.53 mV (0.13%), ``VSS`` 1.22 mV (0.10%), sign-off ``ir``
+     - release-1
    * - Current density against the technology LEF's DC limits (estimate,
        vectorless activity of 0.2)
-     - worst ratio 0.235 (``VSS``, Metal1)
-     - rebuild-1
+     - worst ratio 0.245 (``VDD``, Metal1)
+     - release-1
    * - Power in the sustained workload (estimate, typical corner)
-     - 82.2 mW
-     - rebuild-1
+     - 82.7 mW
+     - release-1
    * - Timing models against flat timing (20 ps or 3%)
-     - 1,026 arcs a mode and corner. Three at slow (``ing1_data[7]``,
-       ``[11]``, ``[13]`` setup) and two at fast (``ing1_data[3]`` setup and
-       hold) are 21 to 34 ps off, because their input buffers sit 480 to
-       600 um from the pins. Every clock-to-output arc is within 3 ps.
-     - rebuild-1
+     - 1,026 arcs a mode and corner, every one within tolerance. The
+       largest difference is 1.5 ps at slow and 0.9 ps at fast.
+     - release-1

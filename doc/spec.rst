@@ -865,13 +865,13 @@ at the same depth. The core reset gets four levels.
 Without the tree, placement's repair left chains of up to nine
 ``sg13g2_buf_1`` and ``sg13g2_buf_2`` on the core reset, with 0.88 ns of
 slew and 277 fF on one ``sg13g2_buf_2``, and the worst recovery slack was
-+1.76 ns at slow on the eco-1 layout. With the tree it is +4.62 ns after the
-clock-tree stage of run rebuild-1 (placement estimates), and it was +1.62 ns
-without the tree on an earlier placement of the same design.
++1.76 ns at slow on the eco-1 layout. With the tree it is +4.94 ns on the
+final layout of run release-1, and it was +1.62 ns without the tree on an
+earlier placement of the same design.
 ``scripts/reset_timing.tcl`` reports the worst recovery and removal slack
 per reset:
 
-.. list-table:: Run rebuild-1 after the clock-tree stage, placement estimates
+.. list-table:: Run release-1, final layout with extracted parasitics
    :header-rows: 1
    :widths: 40 12 12 12 12 12
 
@@ -883,22 +883,22 @@ per reset:
      - Removal, fast
    * - ``u_rst_core``
      - 1,928
-     - +4.62
-     - +1.80
-     - +6.26
-     - +0.89
+     - +4.94
+     - +1.59
+     - +6.81
+     - +0.61
    * - ``u_rst_port``
      - 148
-     - +5.32
-     - +1.75
-     - +6.79
-     - +0.72
+     - +5.49
+     - +1.73
+     - +7.07
+     - +0.62
    * - ``u_rst_ing``
      - 88
-     - +6.91
-     - +1.92
-     - +8.43
-     - +0.82
+     - +6.90
+     - +1.86
+     - +8.63
+     - +0.66
 
 In shift, ``test_mode`` passes the reset ports straight to the pins. The
 SDC bounds each port to half a tester period and drops its hold check, so
@@ -1211,10 +1211,9 @@ Delay stages now go in front of the leaf buffer, or end in a
 ``sg13g2_buf_16`` beside their registers, and registers that the tree
 builder hangs on inner tree nets move to a leaf. Each clock's root buffer
 stands by its port, so the port no longer drives the 440 um of wire to the
-tree's root buffers (0.21 ns at the first delay cell before). After the
-clock-tree stage of run rebuild-1 the worst pin reads 0.209 ns at slow
-(0.176 ns at fast), behind the clock gate of port 1, with placement
-estimates.
+tree's root buffers (0.21 ns at the first delay cell before). On the final
+layout of run release-1 the worst pin reads 0.179 ns at slow (0.128 ns at
+fast), a leaf buffer behind the clock gate of port 3.
 
 Hold at the SRAM inputs
 -----------------------

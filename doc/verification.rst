@@ -243,9 +243,9 @@ come from the trace, and a lockup latch adds no cycle. Shifting goes on for
 256 more cycles, and each ``scan_out`` is compared with what entered its
 chain. A chain may hold at most 2,047 flops.
 
-On the final layout of run rebuild-1 the simulation shifted 1,252 cycles,
+On the final layout of run release-1 the simulation shifted 1,252 cycles,
 sampled all 7,959 scan flops at their defined positions and passed on all
-eight chains in 224 s.
+eight chains in 265 s.
 
 ``make scan-shift-selftest`` runs the simulation on these bad inputs, and
 each must fail:
@@ -305,8 +305,8 @@ carry the unknown on, which the RTL can hide. Every flop gets the same 0.5 ns
 clock-to-output delay as in the scan shift simulation, for the same reason.
 The script also takes a netlist instead of a database.
 
-On the final layout of run rebuild-1 both runs passed, the netlist run in
-60 s of simulation.
+On the final layout of run release-1 both runs passed, the netlist run in
+70 s of simulation.
 
 Each run has a bad input that it must fail on. ``make xcheck-selftest`` uses
 a copy of the RTL in which ``irq`` resets to unknown.

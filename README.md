@@ -10,9 +10,9 @@ engine to the mass-memory controller passes through the block on two
 register slices. The block is implemented flat as one level in IHP SG13G2
 at 120 MHz, with OpenROAD-flow-scripts and our own Tcl hooks.
 
-![Layout of vcb, run rebuild-1](doc/layout.png)
+![Layout of vcb, run release-1](doc/layout.png)
 
-The picture shows the final layout of run rebuild-1: the four 512x64 data
+The picture shows the final layout of run release-1: the four 512x64 data
 SRAMs at the corners, each bank's 512x16 code SRAM at the west or east edge,
 the free-list and link SRAMs one above the other at the centre of the north
 edge, and the standard cells and their wiring between them (Metal5 in pink).
@@ -29,77 +29,98 @@ RTL freeze is declared and the outline is fixed (die 2,366.88 x
 freeze the RTL lost the registers that synthesis had merged or recoded,
 each for a line of sign-off's `rtl` report (the specification lists them).
 
-Run rebuild-1 rebuilt the design from an empty `build/` with `make signoff`
-(commit 08d04cb; see `runs/rebuild-1.rst` for how its first stages were
-started). `signoff run signoff/vcb.toml --record` on its final layout
-ended in **SIGNOFF PASS**, with every check passing in both modes
-(`func`, `shift`) at the slow and fast corners, and `runs/signoff.csv`
-holds its figures. Of the project's own scripts every one passed but the
-comparison of the timing models with flat timing in `make views`, where
-3 of 1,026 arcs at slow and 2 at fast are 21 to 34 ps off, beyond the 20 ps
-tolerance. That miss stands in `signoff/pending` with its cause and fix.
-Sign-off needs the command's `SIGNOFF PASS` and every own script passing in
-one `make signoff`, so the design is **not yet signed off**, and release
-1.0 waits for the fix (see Release below).
+Run release-1 built the design with `make signoff` as one command, from a
+clean checkout of commit c7f3a21 with an empty `build/`. `signoff run
+signoff/vcb.toml --record` on its final layout ended in **SIGNOFF PASS**,
+with every check passing in both modes (`func`, `shift`) at the slow and
+fast corners, and every own script in `make signoff` passed, the comparison
+of the timing models with flat timing included (largest difference 1.5 ps,
+where run rebuild-1 had 33.7 ps). `signoff/pending` is empty. The design is
+**signed off** at commit c7f3a21.
 
-The rows below come from run rebuild-1 (RTL and flow scripts of commit
-08d04cb, documents of later commits) and from the bench on the RTL.
+Later commits add only the bench's `last_read` test, the formal proof of
+the `rid` survivor, documents and run records; no stage input of the flow
+changed, so their stage hashes are c7f3a21's. At commit 4e2a8f9 `signoff
+run --only design,bench,coverage,mutants` passed (19 of 20 control mutants
+caught, 29 of 30 over all), where the release run's draw, on the bench of
+c7f3a21, caught 18 of 20.
+
+The rows below come from run release-1 (`make signoff` at commit c7f3a21
+from an empty `build/`; see `runs/release-1.rst`) and from the bench on the
+RTL.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | downlink word rate (words per `dl_ready` cycle) | 1.0 | 1.0 (5,698 of 5,698) | bench `workload`, RTL |
-| die outline, fixed at RTL freeze | 3,524,000 to 3,526,000 um² | 3,525,042.8 um² (2,366.88 x 1,489.32 um) | rebuild-1 |
-| utilization (cells and SRAMs) | 52% at the floorplan | 51.84% placed, 56.74% final | rebuild-1 |
-| global-route overflow | 0 | 0 | rebuild-1 |
-| setup after global route (flow's parasitics) | near 0 | -0.076 ns, one endpoint | rebuild-1 |
-| detailed-route and antenna violations | 0 | 0 | rebuild-1 |
-| setup slack, func, slow (sign-off) | 0 or better | +0.320 ns | rebuild-1 |
-| hold slack, fast (sign-off) | 0 or better | +0.058 ns func, +0.035 ns shift | rebuild-1 |
-| final netlist against the RTL (sign-off `rtl`) | every register paired | 7 of 7 items pass | rebuild-1 |
-| DRC, LVS, antenna, electrical, IR, power (sign-off) | clean | pass | rebuild-1 |
-| clock-network pin slew (own check, both modes) | 0.25 ns at most | 0.198 ns slow, 0.144 ns fast | rebuild-1 |
-| clk_core insertion at slow | 3.0 ns at most | 2.690 ns | rebuild-1 |
-| unscheduled clk_core registers' spread | 0.6 ns at most | 0.399 ns slow, 0.195 ns fast | rebuild-1 |
-| clk_cfg mean against clk_core mean | within 0.3 ns | -0.227 ns | rebuild-1 |
-| SRAM clock pins against plan (1.1 and 0.46 ns before the mean) | within 150 ps | -99 to +105 ps slow, -62 to +15 ps fast | rebuild-1 |
-| hold at SRAM inputs (own report) | 0 or better | +0.181 ns slow, +0.083 ns fast | rebuild-1 |
-| core reset recovery and removal (own report) | 0 or better | +5.00 / +1.56 ns slow, +6.81 / +0.61 ns fast | rebuild-1 |
-| hold-buffer share of standard-cell area | under 8% | 0.17% | rebuild-1 |
-| current density against the LEF's DC limits (estimate, vectorless) | ratio under 1 | 0.235 (VSS Metal1) | rebuild-1 |
-| TopMetal2 | empty | empty | rebuild-1 |
-| scan shift, every flop at its defined chain position | pass | 8 chains, 7,959 flops | rebuild-1 |
-| four-state simulation, control outputs after reset | no unknown | pass on the RTL and the final netlist | rebuild-1 |
-| timing models against flat timing (own check) | within 20 ps or 3% | 3 arcs at slow and 2 at fast over, largest 33.7 ps (pending) | rebuild-1 |
-| power in the bench workload (sign-off `power`) | see the specification | 82.2 mW (estimate: typical corner, no glitch power) | rebuild-1 |
+| die outline, fixed at RTL freeze | 3,524,000 to 3,526,000 um² | 3,525,042.8 um² (2,366.88 x 1,489.32 um) | release-1 |
+| utilization (cells and SRAMs) | 52% at the floorplan | 56.78% final | release-1 |
+| global-route overflow | 0 | 0 | release-1 |
+| setup after global route (flow's parasitics) | near 0 | -0.121 ns, one endpoint | release-1 |
+| detailed-route and antenna violations | 0 | 0 | release-1 |
+| setup slack, func, slow (sign-off) | 0 or better | +0.243 ns | release-1 |
+| hold slack, fast (sign-off) | 0 or better | +0.052 ns func, +0.022 ns shift | release-1 |
+| final netlist against the RTL (sign-off `rtl`) | every register paired | 7 of 7 items pass | release-1 |
+| DRC, LVS, antenna, electrical, IR, power (sign-off) | clean | pass | release-1 |
+| clock-network pin slew (own check, both modes) | 0.25 ns at most | 0.179 ns slow, 0.128 ns fast | release-1 |
+| clk_core insertion at slow | 3.0 ns at most | 2.687 ns | release-1 |
+| unscheduled clk_core registers' spread | 0.6 ns at most | 0.352 ns slow, 0.177 ns fast | release-1 |
+| clk_cfg mean against clk_core mean | within 0.3 ns | -0.263 ns | release-1 |
+| SRAM clock pins against plan (1.1 and 0.46 ns before the mean) | within 150 ps | -45 to +73 ps slow, -57 to +4 ps fast | release-1 |
+| hold at SRAM inputs (own report) | 0 or better | +0.261 ns slow, +0.118 ns fast | release-1 |
+| core reset recovery and removal (own report) | 0 or better | +4.94 / +1.59 ns slow, +6.81 / +0.61 ns fast | release-1 |
+| hold-buffer share of standard-cell area | under 8% | 0.15% | release-1 |
+| current density against the LEF's DC limits (estimate, vectorless) | ratio under 1 | 0.245 (VDD Metal1) | release-1 |
+| TopMetal2 | empty | empty | release-1 |
+| scan shift, every flop at its defined chain position | pass | 8 chains, 7,959 flops | release-1 |
+| four-state simulation, control outputs after reset | no unknown | pass on the RTL and the final netlist | release-1 |
+| timing models against flat timing (own check) | within 20 ps or 3% | largest 1.5 ps slow, 0.9 ps fast | release-1 |
+| power in the bench workload (sign-off `power`) | see the specification | 82.7 mW (estimate: typical corner, no glitch power) | release-1 |
 
 Sign-off figures come from `signoff run signoff/vcb.toml` on the final
-layout, with parasitics extracted by the command itself. Clock, SRAM-hold,
-reset and current-density figures come from the project's own scripts on
-the same layout, extracted with the platform's rules; the current density
-rests on a vectorless activity of 0.2 per cycle and is an estimate.
-Excerpts of the reports are in `runs/rebuild-1/`.
+layout, with parasitics extracted by the command itself. Clock figures come
+from the hand-off views (`make views`, one corner a session), SRAM-hold,
+reset and current-density figures from the project's own scripts on the
+same layout, extracted with the platform's rules; the current density rests
+on a vectorless activity of 0.2 per cycle and is an estimate. Excerpts of
+the reports are in `runs/release-1/`.
 
 Closed: the specification and review table, the protocol models, the
 reference model, the RTL (frozen, duplicate registers removed), the bench
-(twelve runs holding fourteen tests, PC4 and the reader's last-read
-case reached on purpose, coverage and mutants at their bars), the floorplan with its checks, the clock trees with
-the clock-path transition limit and the SRAM clock schedule, the reset
-trees, routing to GDS with a scripted ECO run end to end, every sign-off
-check in both modes, and every own check but one (each seen to fail on its
-bad input in `tests/cases/`).
+(twelve runs holding fourteen tests, PC4 and the reader's last-read case
+reached on purpose, coverage and mutants at their bars), the floorplan with
+its checks, port buffers beside their pins, the clock trees with the
+clock-path transition limit and the SRAM clock schedule, the reset trees,
+routing to GDS with a scripted ECO, every sign-off check in both modes, the
+hand-off views with their checks, and every own check (each seen to fail on
+its bad input in `tests/cases/` or in its `-selftest` target).
 
-Open: the timing models' fidelity at port 1's data inputs
-(`signoff/pending`, `views_compare`). Survivors of the mutant draw that no
-port-level test reaches are listed with their reasons on the verification
-page. The `issue_done` survivor is now killed by the `last_read` test.
+Listed, though no check fails: hold in shift mode at fast is +0.022 ns,
+at the downlink FIFO's read-pointer synchronizer, which in shift mode is
+timed between two branches of the one tester clock (13 ps thinner than in
+rebuild-1); the clk_cfg register mean sits 0.263 ns under the clk_core mean
+against a limit of 0.3 ns. Survivors of the mutant draw are listed on the
+verification page: the bank's `rid` without its reset is proved harmless by
+`make rid-reset` but stays a survivor of the draw, and `deq_fire` without
+its count check is argued, not proved. The `last_read` test leans on fixed
+latencies, and a build without the probe (as sign-off builds the bench)
+would pass without reaching its case if they changed. Sign-off's `rtl`
+check rests 302 of 25,976 compare points on random simulation, and its DRC
+did not check density.
 
-## Release
+## Release 1.0
 
-Release 1.0 is not declared. The release needs one clean `make signoff`
-with nothing open, then `signoff run signoff/vcb.toml --release`; run
-rebuild-1 left the timing-model comparison open, so `--release` was not
-run. The hand-off views of run rebuild-1 are built by `make views` and
-described in the integration notes.
+Release 1.0 is not yet declared at this commit. `make signoff` at commit
+c7f3a21 ended in SIGNOFF PASS with nothing open; `signoff run
+signoff/vcb.toml --release` against the figures that `--record` wrote had
+not ended when this commit was made. A first `--release` run, beside the
+`--record` run and against rebuild-1's figures, failed only the record
+comparison (see `runs/release-1.rst`).
+
+The hand-off views are built by `make views` into `build/views/`: the GDS,
+the LEF abstract (read back against the GDS), netlists with and without
+supply pins, SPEF per corner, Liberty per mode and corner (each compared
+with flat timing), SDC per mode and the skew schedule. The integration
+notes describe each file and what the chip must provide around the block.
 
 ## Tools
 
@@ -127,5 +148,6 @@ and rumur for the protocol models. The IHP SG13G2 kit is read from `$PDK_ROOT`.
 `build/` holds every result and is not committed.
 
 CI (`.ci/run` in a fresh clone with an empty HOME) passed on commit
-7fa6a52 in about 25 minutes on four threads and on commit 467c18d in about
-24 minutes on eight.
+4e2a8f9 in 31 minutes on four threads, beside the layout run of release-1.
+On ac811b7 it failed sign-off's `design` check (thirteen bench runs against
+the specification's twelve), which 4e2a8f9 fixed.
