@@ -156,9 +156,18 @@ rebuild-1's ``runs/signoff.csv``. Every check passed but ``record``::
 The count of endpoints under timing exceptions fell by 22 with the new
 layout, and the record holds that count to within 2%. That is the order the
 release bars expect: ``--record`` first, then ``--release`` against the
-figures it wrote. The second ``--release`` run, in the same checkout once ``--record`` had
-written ``runs/signoff.csv``, had not ended when this record was first
-committed.
+figures it wrote. Once the ``--record`` run had written ``runs/signoff.csv``, ``signoff run
+signoff/vcb.toml --release`` ran again in the same checkout (commit c7f3a21
+with that file) on eight threads, in 34 minutes, and ended::
+
+    PASS  slack        39 of 39 items passed, 288 s
+    PASS  lvs          12 of 12 items passed, 1534 s
+    PASS  drc          3 of 3 items passed, 1588 s
+    PASS  goals        3 of 3 items passed, 0 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS vcb: 31 passed; not applicable: rebuilt, levels, faults
+
+Release 1.0 is declared on this verdict.
 
 In the release run DRC notes that the kit's extra rules were not run, as
 the command leaves them out of a release over 10,000 cells; the

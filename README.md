@@ -109,12 +109,14 @@ did not check density.
 
 ## Release 1.0
 
-Release 1.0 is not yet declared at this commit. `make signoff` at commit
-c7f3a21 ended in SIGNOFF PASS with nothing open; `signoff run
-signoff/vcb.toml --release` against the figures that `--record` wrote had
-not ended when this commit was made. A first `--release` run, beside the
-`--record` run and against rebuild-1's figures, failed only the record
-comparison (see `runs/release-1.rst`).
+Release 1.0 is declared at commit c7f3a21, the commit of run release-1.
+After `make signoff` had ended in SIGNOFF PASS with nothing open,
+`signoff run signoff/vcb.toml --release` in the same checkout, against the
+figures that `--record` had just written, ended in **SIGNOFF PASS** (see
+`runs/release-1.rst`, which also records a first `--release` run against
+rebuild-1's figures that failed only the record comparison). Nothing stays
+listed in `signoff/pending`. The weaknesses above are listed, not open
+items.
 
 The hand-off views are built by `make views` into `build/views/`: the GDS,
 the LEF abstract (read back against the GDS), netlists with and without
@@ -148,6 +150,7 @@ and rumur for the protocol models. The IHP SG13G2 kit is read from `$PDK_ROOT`.
 `build/` holds every result and is not committed.
 
 CI (`.ci/run` in a fresh clone with an empty HOME) passed on commit
-4e2a8f9 in 31 minutes on four threads, beside the layout run of release-1.
+c1d6596 in 29 minutes on four threads, beside the release run, and on
+4e2a8f9 in 31 minutes beside the layout run of release-1.
 On ac811b7 it failed sign-off's `design` check (thirteen bench runs against
 the specification's twelve), which 4e2a8f9 fixed.
