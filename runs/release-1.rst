@@ -158,7 +158,7 @@ layout, and the record holds that count to within 2%. That is the order the
 release bars expect: ``--record`` first, then ``--release`` against the
 figures it wrote. Once the ``--record`` run had written ``runs/signoff.csv``, ``signoff run
 signoff/vcb.toml --release`` ran again in the same checkout (commit c7f3a21
-with that file) on eight threads, in 34 minutes, and ended::
+with that file) on eight threads, in 27 minutes, and ended::
 
     PASS  slack        39 of 39 items passed, 288 s
     PASS  lvs          12 of 12 items passed, 1534 s

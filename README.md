@@ -92,7 +92,8 @@ its checks, port buffers beside their pins, the clock trees with the
 clock-path transition limit and the SRAM clock schedule, the reset trees,
 routing to GDS with a scripted ECO, every sign-off check in both modes, the
 hand-off views with their checks, and every own check (each seen to fail on
-its bad input in `tests/cases/` or in its `-selftest` target).
+its bad input in `tests/cases/`, in its `-selftest` target, or as a task
+of the `rid` proof).
 
 Listed, though no check fails: hold in shift mode at fast is +0.022 ns,
 at the downlink FIFO's read-pointer synchronizer, which in shift mode is
@@ -109,7 +110,8 @@ did not check density.
 
 ## Release 1.0
 
-Release 1.0 is declared at commit c7f3a21, the commit of run release-1.
+Release 1.0 is declared at commit c7f3a21 (tag `v1.0`), the commit of run
+release-1.
 After `make signoff` had ended in SIGNOFF PASS with nothing open,
 `signoff run signoff/vcb.toml --release` in the same checkout, against the
 figures that `--record` had just written, ended in **SIGNOFF PASS** (see
