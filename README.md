@@ -152,7 +152,8 @@ and rumur for the protocol models. The IHP SG13G2 kit is read from `$PDK_ROOT`.
 `build/` holds every result and is not committed.
 
 CI (`.ci/run` in a fresh clone with an empty HOME) passed on commit
-c1d6596 in 29 minutes on four threads, beside the release run, and on
-4e2a8f9 in 31 minutes beside the layout run of release-1.
+094ab5a in 29 minutes on eight threads, on c1d6596 in 29 minutes on four
+threads beside the release run, and on 4e2a8f9 in 31 minutes beside the
+layout run of release-1.
 On ac811b7 it failed sign-off's `design` check (thirteen bench runs against
 the specification's twelve), which 4e2a8f9 fixed.
