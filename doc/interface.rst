@@ -426,7 +426,7 @@ Register map
    * - 0x000
      - ``VERSION``
      - RO
-     - 0x5643_0100
+     - 0x5643_0101
      - Block and revision
    * - 0x004
      - ``CTRL``
@@ -535,14 +535,26 @@ Register map
      - RO, write clears
      - 0
      - Completed walks of all 2,048 words
+   * - 0x194
+     - ``ECC_UNCORRECTABLE_ADDR``
+     - RO, write clears
+     - 0
+     - [31] valid, [30] found by the scrubber (1) or the frame reader (0),
+       [10:9] bank, [8:0] word address in the bank
+   * - 0x198
+     - ``ECC_CORRECTED_ADDR``
+     - RO, write clears
+     - 0
+     - The same fields, for a corrected single-bit error
 
 Here *v* runs from 0 to ``NUM_VC`` - 1, which is 0 to 3 with four channels,
 *p* from 0 to 3 and *e* from 0 to 3. The channel addresses from *v* =
 ``NUM_VC`` upwards (0x050 to 0x07C and 0x150 to 0x17C with four channels) are
 unmapped, as is every address not in the table.
 
-``VERSION`` reads 0x5643_0100 ("VC", revision 1.0). Writes to ``VERSION``
-and ``STATUS`` answer OKAY and change nothing.
+``VERSION`` reads 0x5643_0101 ("VC", revision 1.1). Release 1.0 read
+0x5643_0100 and had no error log, so it answered SLVERR at 0x194 and 0x198.
+Writes to ``VERSION`` and ``STATUS`` answer OKAY and change nothing.
 
 ``STATUS[0]`` is 1 from the assertion of ``rst_core_n`` until the
 initialization sweep has ended, so it reads 1 after any power-up.
@@ -568,6 +580,35 @@ read back as written. An index above 76 flips nothing.
 Counters are 32 bits wide and wrap. A write to a counter clears it, whatever
 its data and strobes. With no counted event in the last microsecond, a read
 returns the exact count.
+
+Error log
+---------
+
+``ECC_UNCORRECTABLE_ADDR`` and ``ECC_CORRECTED_ADDR`` tell flight software
+where an error was found, so that a single event upset can be told from a
+stuck bit. Each holds the first event of its kind since it was last cleared.
+An event is exactly one that ``ECC_UNCORRECTABLE`` or ``ECC_CORRECTED``
+counts: a word read by the frame reader or by the scrubber with a double
+error, or with a single-bit error that was corrected. One stored error is
+often seen twice, by the scrubber and by the reader, and the log keeps
+whichever came first. Later events of the kind are only counted, however
+many there are.
+
+The fields name the word that was read. The bank and address follow the
+word placement of the specification's section Bank word (word *w* of cell
+*c* is in bank *w*/2 at address 2\ *c* + (*w* mod 2)), so an error in word 2
+of cell 37 reads bank 1, address 74. Bit 30 is 1 for the scrubber and 0 for
+the frame reader. Bits 29 to 11 read 0, and so does every field while
+``valid`` is 0. The reader's event follows its read by about five core
+cycles, and it names the word of that read, not the word being requested
+when the event comes. A read that a downlink reset discards still counts its
+error, and is logged with its own word.
+
+A write to either register clears it (``valid`` to 0), whatever its data and
+strobes, as for the counters, and answers OKAY. A clear does not touch the
+counters or ``IRQ_STATUS``. Both registers sit on ``clk_core`` beside the
+counters, so with no event of their kind in the last microsecond a read
+returns exactly the logged event.
 
 ``IRQ_STATUS`` bits are set by events and cleared by writing 1. Bit 0 is set
 with every ``BAD_FRAMES`` event, bit 1 when the scrubber finds an
@@ -632,6 +673,30 @@ unless the row says otherwise.
    * - AXI write to a counter and an event in the same core cycle
      - The clear comes first and the event is counted after it, so the
        counter reads 1.
+   * - A frame reader event and a scrubber event of one kind in the same
+       core cycle, with the log of that kind invalid
+     - The scrubber's event is logged (bit 30 reads 1). Both are counted,
+       so the counter rises by 2.
+   * - A clearing write to ``ECC_UNCORRECTABLE_ADDR`` or
+       ``ECC_CORRECTED_ADDR`` and an event of its kind in the same core cycle
+     - No event is lost to a clear. The clear comes first and the event is
+       logged after it, so the register reads valid with that event. With
+       a reader and a scrubber event in that cycle, the scrubber's is kept.
+       The write takes effect in the first core cycle of the ``clk_cfg``
+       cycle after the write was accepted, as it does for a counter.
+   * - An event while a reset of ``clk_core`` or ``clk_cfg`` is applied,
+       and an event in the first core cycle after it
+     - A reset is not a clear. Either reset returns both registers to
+       invalid, as it returns the counters to 0, and an event in a core
+       cycle in which it applies is dropped, as the counters drop it. It
+       applies from the second rising edge of its own clock after its pin
+       falls until the second rising edge after its pin rises, and an event
+       in the first core cycle after that is logged and counted. A reset of
+       ``clk_core`` also resets the frame reader and the scrubber, so no
+       event arises from the fall of ``rst_core_n`` until the
+       initialization sweep has ended, and the log stays invalid at least
+       that long. A reset of ``clk_cfg`` alone leaves the core running, so
+       events keep arising and are dropped only while it applies.
    * - AXI write and read in the same ``clk_cfg`` cycle
      - The write is done first and the read returns the new value, on the
        same address or any other.
@@ -669,7 +734,8 @@ while they are low. The recovery times count from the release of the pin.
      - ``ingN_ready``, ``dl_valid``, ``cmp_ready`` and ``mmc_valid`` are
        low. Every buffered packet, frame and pass-through beat (at most four)
        is lost. AXI keeps working, ``STATUS[0]`` reads 1, counters read 0,
-       and the other registers keep their values.
+       the error log reads invalid, and the other registers keep their
+       values.
      - ``cmp_ready`` is high within 4 cycles. ``ingN_ready`` rises once the
        sweep has ended, within 5.0 us. The downlink resumes within 6.0 us
        with word 0 of a frame, and every channel and the idle frames count
@@ -700,7 +766,8 @@ while they are low. The recovery times count from the release of the pin.
        ``s_axi_bvalid``, ``s_axi_rvalid`` and ``irq`` are low. A
        transaction in progress is abandoned without a response.
      - AXI takes requests within 4 ``clk_cfg`` cycles. Every register reads
-       its reset value, counters 0, and ``ERR_INJECT`` is disarmed. Frames,
+       its reset value, counters 0, the error log invalid, and
+       ``ERR_INJECT`` is disarmed. Frames,
        packets and decisions after the change use the reset values.
    * - All together
      - All of the above.
