@@ -10,7 +10,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=flow/config.mk WORK_HOME=$(FLOW_WORK) FLOW_HOME=$(FLOW_HOME) \
 	NUM_CORES=$(NUM_CORES) VCB_RTL="$(RTL_FILES)"
 RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/vcb/base
-FINAL = $(FLOW_WORK)/results/ihp-sg13g2/vcb/eco
+RELEASE_FINAL = $(FLOW_WORK)/results/ihp-sg13g2/vcb/eco
 REPORTS = $(FLOW_WORK)/reports/ihp-sg13g2/vcb/base
 STAMPS = $(FLOW_WORK)/stamps
 
@@ -18,7 +18,9 @@ STAMPS = $(FLOW_WORK)/stamps
 .PHONY: all synth floorplan place-gp place cts grt route finish eco bench bench-selftest model early signoff ci \
 	timing-place timing-cts timing-final clock-schedule sram-hold layout-image check-floorplan check-floorplan-gp selftest \
 	check-floorplan-selftest clock-schedule-selftest scan-shift scan-shift-selftest views views-selftest xcheck xcheck-selftest \
-	xcheck-netlist xcheck-netlist-selftest rid-reset reset-timing checks checks-selftest clock-schedule-final sram-hold-final clean-flow
+	xcheck-netlist xcheck-netlist-selftest rid-reset reset-timing checks checks-selftest clock-schedule-final sram-hold-final clean-flow \
+	eco1-src eco1-model eco1-xcheck eco1-queue eco1-bench eco1-bench-selftest ci-flow ci-function lef-pins lef-pins-selftest \
+	eco1-frozen eco1-frozen-check eco1-frozen-selftest
 
 all: finish
 
@@ -83,16 +85,16 @@ $(STAMPS)/finish.$(FINISH_HASH): | $(STAMPS)/route.$(ROUTE_HASH)
 # wires, so rounds repeat until one finds nothing to change (three at most).
 ECO_ROUNDS = 1 2 3
 $(STAMPS)/eco.$(ECO_HASH): | $(STAMPS)/finish.$(FINISH_HASH)
-	$(call run_stage,eco,mkdir -p $(FINAL) && \
-		cp $(RESULTS)/6_final.odb $(FINAL)/eco_input.odb && cp $(RESULTS)/6_final.sdc $(FINAL)/eco_input.sdc && \
+	$(call run_stage,eco,mkdir -p $(RELEASE_FINAL) && \
+		cp $(RESULTS)/6_final.odb $(RELEASE_FINAL)/eco_input.odb && cp $(RESULTS)/6_final.sdc $(RELEASE_FINAL)/eco_input.sdc && \
 		for round in $(ECO_ROUNDS); do \
 			$(ORFS) FLOW_VARIANT=eco RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=6_eco_extract_$$round run && \
 			$(ORFS) FLOW_VARIANT=eco RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_eco_$$round run || exit 1; \
 			if grep -q "^ECO: nothing to change" $(FLOW_WORK)/logs/ihp-sg13g2/vcb/eco/6_eco_$$round.log; then break; fi; \
 			if [ $$round = 3 ]; then echo "ECO: violations remain after three rounds"; exit 1; fi; \
-			cp $(FINAL)/6_1_fill.odb $(FINAL)/eco_input.odb; \
+			cp $(RELEASE_FINAL)/6_1_fill.odb $(RELEASE_FINAL)/eco_input.odb; \
 		done && \
-		cp $(FINAL)/eco_input.sdc $(FINAL)/6_final.sdc && \
+		cp $(RELEASE_FINAL)/eco_input.sdc $(RELEASE_FINAL)/6_final.sdc && \
 		$(ORFS) FLOW_VARIANT=eco do-6_report && $(ORFS) FLOW_VARIANT=eco do-gds)
 
 synth: $(STAMPS)/synth.$(SYNTH_HASH)
@@ -106,6 +108,13 @@ finish: $(STAMPS)/finish.$(FINISH_HASH)
 eco: $(STAMPS)/eco.$(ECO_HASH)
 
 # Reports and checks
+#
+# They read the final layout of VARIANT: eco is release 1.0's (the routed
+# design after its electrical ECO), eco1 is ECO 1's. Output folders of eco1
+# carry the suffix _eco1.
+VARIANT ?= eco
+FINAL = $(FLOW_WORK)/results/ihp-sg13g2/vcb/$(VARIANT)
+SUFFIX = $(if $(filter eco,$(VARIANT)),,_$(VARIANT))
 
 timing-place: place
 	$(ORFS) RUN_SCRIPT=$(CURDIR)/flow/report_timing.tcl VCB_STAGE=3_place run
@@ -113,8 +122,8 @@ timing-place: place
 timing-cts: cts
 	$(ORFS) RUN_SCRIPT=$(CURDIR)/flow/report_timing.tcl VCB_STAGE=4_cts run
 
-timing-final: eco
-	$(ORFS) FLOW_VARIANT=eco RUN_SCRIPT=$(CURDIR)/flow/report_timing.tcl VCB_STAGE=6_final run
+timing-final: $(VARIANT)
+	$(ORFS) FLOW_VARIANT=$(VARIANT) RUN_SCRIPT=$(CURDIR)/flow/report_timing.tcl VCB_STAGE=6_final run
 
 # Clock tree figures and the skew schedule of a stage (4_cts by default)
 SCHEDULE_STAGE ?= 4_cts
@@ -130,16 +139,16 @@ sram-hold: cts
 		RUN_LOG_NAME_STEM=sram_hold_$(HOLD_STAGE) run
 
 # Both on the final layout
-clock-schedule-final: eco
-	$(ORFS) FLOW_VARIANT=eco RUN_SCRIPT=$(CURDIR)/scripts/clock_schedule.tcl VCB_STAGE=6_final \
+clock-schedule-final: $(VARIANT)
+	$(ORFS) FLOW_VARIANT=$(VARIANT) RUN_SCRIPT=$(CURDIR)/scripts/clock_schedule.tcl VCB_STAGE=6_final \
 		VCB_CONFIG=flow/config.mk RUN_LOG_NAME_STEM=clock_schedule_6_final run
 
-sram-hold-final: eco
-	$(ORFS) FLOW_VARIANT=eco RUN_SCRIPT=$(CURDIR)/scripts/sram_hold.tcl VCB_STAGE=6_final \
+sram-hold-final: $(VARIANT)
+	$(ORFS) FLOW_VARIANT=$(VARIANT) RUN_SCRIPT=$(CURDIR)/scripts/sram_hold.tcl VCB_STAGE=6_final \
 		RUN_LOG_NAME_STEM=sram_hold_6_final run
 
 # The README's picture of the routed design
-layout-image: eco
+layout-image: $(VARIANT)
 	QT_QPA_PLATFORM=offscreen VCB_ODB=$(FINAL)/6_final.odb VCB_IMAGE=doc/layout.png \
 		openroad -no_init -exit scripts/layout_image.tcl
 
@@ -195,10 +204,10 @@ clock-schedule-selftest: cts
 # corner, Liberty per mode and corner, SDC per mode and the skew schedule.
 # The target fails when the abstract differs from the GDS or a Liberty view
 # from flat timing. VIEWS_RUN names the run in the views and their tables.
-VIEWS ?= build/views
+VIEWS ?= build/views$(SUFFIX)
 VIEWS_RUN ?= $(shell git describe --always --dirty)
-views: eco
-	$(ORFS) FLOW_VARIANT=eco RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=views \
+views: $(VARIANT)
+	$(ORFS) FLOW_VARIANT=$(VARIANT) RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=views \
 		VCB_ODB=$(FINAL)/6_final.odb VCB_GDS=$(FINAL)/6_final.gds VCB_VIEWS=$(VIEWS) VCB_RUN=$(VIEWS_RUN) run
 
 # The views' checks must fail on bad inputs made from the views: the abstract
@@ -208,8 +217,8 @@ views: eco
 # in the schedule. The views folder is taken as make views left it, which
 # writes every file even when one of its checks fails.
 VIEW_FAULTS = $(VIEWS)_faults
-ORFS_SETTING = $$($(ORFS) FLOW_VARIANT=eco print-$(1) | sed -n 's/^$(1): //p')
-views-selftest: eco
+ORFS_SETTING = $$($(ORFS) FLOW_VARIANT=$(VARIANT) print-$(1) | sed -n 's/^$(1): //p')
+views-selftest: $(VARIANT)
 	@test -f $(VIEWS)/manifest.txt || { echo "no views in $(VIEWS): run make views first"; exit 1; }
 	@mkdir -p $(VIEW_FAULTS)
 	@for fault in moved topmetal2; do \
@@ -248,20 +257,34 @@ views-selftest: eco
 	@grep "^u_bank0.u_data.u_mem/A_CLK .* FAIL$$" $(VIEW_FAULTS)/skew_late/vcb_skew_schedule.txt
 	@echo "the views' checks fail on each of their bad inputs"
 
+# ECO 1 keeps every pin: its abstract's pins equal release 1.0's. The check
+# must fail on release 1.0's abstract with one pin moved.
+lef-pins:
+	VCB_LEF_BEFORE=build/views/vcb.lef VCB_LEF_AFTER=build/views_eco1/vcb.lef $(PYTHON_EXE) scripts/lef_pins_equal.py
+
+lef-pins-selftest:
+	@mkdir -p build/views_faults
+	VCB_FAULT=moved VCB_LEF=build/views/vcb.lef VCB_OUTPUT=build/views_faults/lef_pins_moved.lef \
+		$(PYTHON_EXE) tests/cases/lef_fault.py
+	@if VCB_LEF_BEFORE=build/views/vcb.lef VCB_LEF_AFTER=build/views_faults/lef_pins_moved.lef \
+		$(PYTHON_EXE) scripts/lef_pins_equal.py > build/views_faults/lef_pins_moved.log 2>&1; then \
+		echo "lef_pins_equal passed a moved pin"; exit 1; fi
+	@grep "^FAIL  pin cmp_data\[0\] differs" build/views_faults/lef_pins_moved.log
+
 # Scan shift simulation of the routed design through every chain, against
 # the chain definition written at stitching
 SCAN_ODB ?= $(FINAL)/6_final.odb
-SCAN_CHAINS ?= $(RESULTS)/scan_chains.txt
-SCAN_SIM = build/scan_sim
+SCAN_CHAINS ?= $(if $(SUFFIX),$(FINAL),$(RESULTS))/scan_chains.txt
+SCAN_SIM = build/scan_sim$(SUFFIX)
 
-scan-shift: eco
+scan-shift: $(VARIANT)
 	VCB_SCAN_DIR=$(SCAN_SIM) scripts/scan_shift_sim.sh $(SCAN_ODB) $(SCAN_CHAINS)
 
 # The simulation must fail on a chain that skips a flop, on a flop whose scan
 # enable is tied low, on two flops that changed places in a chain, and on a
 # chain definition that is missing or cannot be read
 SCAN_FAULTS = skip scan_enable swap
-scan-shift-selftest: eco
+scan-shift-selftest: $(VARIANT)
 	@mkdir -p $(SCAN_SIM)/faults
 	@for fault in $(SCAN_FAULTS); do \
 		VCB_ODB=$(SCAN_ODB) VCB_FAULT=$$fault VCB_OUTPUT=$(SCAN_SIM)/faults/$$fault.odb \
@@ -291,7 +314,7 @@ scan-shift-selftest: eco
 
 # The project's own checks of the routed design, beside the sign-off command.
 # The die is the one fixed at RTL freeze.
-CHECKS = build/checks
+CHECKS = build/checks$(SUFFIX)
 CHECK_ODB ?= $(FINAL)/6_final.odb
 CHECK_GDS ?= $(FINAL)/6_final.gds
 CHECK_OPENROAD = openroad -threads 3 -no_init -exit
@@ -299,7 +322,7 @@ PYTHON_EXE ?= python3
 VCB_DIE_WIDTH = 2366.88
 VCB_DIE_HEIGHT = 1489.32
 
-checks: eco
+checks: $(VARIANT)
 	@mkdir -p $(CHECKS)
 	@status=0; \
 	timeout 600 env VCB_ODB=$(CHECK_ODB) $(CHECK_OPENROAD) scripts/hold_buffer_share.tcl \
@@ -322,7 +345,7 @@ checks: eco
 
 # Each check must fail on a bad input made from the routed design
 CHECK_FAULTS = $(CHECKS)/faults
-checks-selftest: eco
+checks-selftest: $(VARIANT)
 	@mkdir -p $(CHECK_FAULTS)
 	VCB_ODB=$(CHECK_ODB) VCB_OUTPUT=$(CHECK_FAULTS)/hold_buffer.odb \
 		$(CHECK_OPENROAD) tests/cases/hold_buffer_fault.tcl > $(CHECK_FAULTS)/hold_buffer.make.log 2>&1
@@ -365,7 +388,7 @@ checks-selftest: eco
 
 # Worst recovery and removal slack per reset in both modes, on the final
 # layout with the last ECO round's extraction
-reset-timing: eco
+reset-timing: $(VARIANT)
 	@mkdir -p $(CHECKS)
 	@status=0; \
 	for mode in func shift; do \
@@ -384,10 +407,10 @@ xcheck-selftest:
 	tests/cases/xcheck_fault.sh
 
 # The same on the final netlist, with its bad input
-xcheck-netlist: eco
+xcheck-netlist: $(VARIANT)
 	tb/xcheck_netlist.sh $(FINAL)/6_final.odb
 
-xcheck-netlist-selftest: eco
+xcheck-netlist-selftest: $(VARIANT)
 	tests/cases/xcheck_netlist_fault.sh $(FINAL)/6_final.odb
 
 bench:
@@ -413,37 +436,117 @@ rid-reset:
 model:
 	$(MAKE) -C model/murphi
 
+# ECO 1, the error log. Release 1.0's RTL, bench and model stay as they are;
+# the patches in eco/eco1 are applied to a copy under build/eco1/src, which
+# the level vcb_eco1 and the ECO's synthesis read.
+ECO1_PATCHES = $(wildcard eco/eco1/*.patch)
+ECO1_SRC = build/eco1/src
+ECO1_RTL_DIR = $(ECO1_SRC)/rtl
+ECO1_RTL = $(ECO1_RTL_DIR)/vcb_pkg.sv $(filter-out $(ECO1_RTL_DIR)/vcb_pkg.sv,$(addprefix $(ECO1_RTL_DIR)/,$(notdir $(RTL_FILES))))
+
+eco1-src:
+	rm -rf $(ECO1_SRC)
+	mkdir -p $(ECO1_SRC)/tests
+	cp -r rtl tb model $(ECO1_SRC)/
+	cp tests/test_model.py $(ECO1_SRC)/tests/
+	for patch in $(ECO1_PATCHES); do patch -p1 -s -N -d $(ECO1_SRC) < $$patch || exit 1; done
+
+eco1-model: eco1-src
+	python3 -m pytest -q $(ECO1_SRC)/tests
+
+eco1-xcheck: eco1-src
+	RTL_DIR=$(ECO1_RTL_DIR) VCB_XCHECK_DIR=build/tb/xcheck_eco1 tb/xcheck.sh
+
+eco1-bench: eco1-src
+	BUILD_DIR=$(CURDIR)/build/tb_eco1 $(ECO1_SRC)/tb/run.sh
+
+# Proof that the frame reader's queue of reads in flight never holds more
+# than two reads and names each returned word, with its bad input (the queue
+# emptied by an abort) as a task that must fail
+eco1-queue: eco1-src
+	@command -v sby > /dev/null || { echo "sby not found"; exit 1; }
+	rm -rf $(FORMAL)/eco1_queue_bad_input
+	mkdir -p $(FORMAL)/eco1_queue_bad_input
+	cp $(ECO1_RTL_DIR)/frame_reader.sv $(FORMAL)/eco1_queue_bad_input/
+	patch -p1 -s -d $(FORMAL)/eco1_queue_bad_input < tests/cases/eco1_queue_abort.patch
+	sby -j 2 -f --prefix $(FORMAL)/eco1_queue formal/eco1_queue/queue.sby
+
+# The [frozen] table of vcb_eco1 names the new flops and swept gates that
+# the ECO listed: eco1-frozen writes it, eco1-frozen-check compares the
+# committed table with the ECO's list and must fail on a list with one
+# swept gate more
+ECO1_CHANGES = $(FLOW_WORK)/results/ihp-sg13g2/vcb/eco1/eco1_changes.txt
+eco1-frozen: eco1
+	$(PYTHON_EXE) scripts/eco1_frozen.py $(ECO1_CHANGES) signoff/vcb_eco1_frozen.toml
+
+eco1-frozen-check: eco1
+	$(PYTHON_EXE) scripts/eco1_frozen.py $(ECO1_CHANGES) signoff/vcb_eco1_frozen.toml --check
+
+eco1-frozen-selftest: eco1
+	@mkdir -p build/eco1
+	@{ cat $(ECO1_CHANGES); echo "swept _0_"; } > build/eco1/changes_one_more.txt
+	@if $(PYTHON_EXE) scripts/eco1_frozen.py build/eco1/changes_one_more.txt signoff/vcb_eco1_frozen.toml --check \
+		> build/eco1/frozen_selftest.log 2>&1; then echo "eco1_frozen passed a list with one gate more"; exit 1; fi
+	@grep "^FAIL  signoff/vcb_eco1_frozen.toml differs" build/eco1/frozen_selftest.log
+
+# Each directed test of the error log against a copy of the RTL patch with
+# its case broken
+eco1-bench-selftest: eco1-src
+	tests/cases/eco1_faults.sh
+
+-include flow/eco1/eco1.mk
+
 early: place
 	signoff run signoff/vcb.toml --early $(RESULTS)/3_place.odb
 
-# Sign-off: the signoff command in both modes, and beside it the hand-off
-# views and the project's own checks of the final layout, which only read
-# it. Every check runs; the target fails if any failed.
-OWN_CHECKS = views clock-schedule-final sram-hold-final reset-timing checks scan-shift xcheck xcheck-netlist
-SIGNOFF_LOG = build/signoff/vcb.log
-signoff: eco
-	@mkdir -p $(dir $(SIGNOFF_LOG))
+# Sign-off of both levels: release 1.0 (vcb) and ECO 1 (vcb_eco1), each
+# in both modes, and beside them the hand-off views and the project's own
+# checks of each final layout, which only read it. Every check runs; the
+# target fails if any failed. The release level is compared with its
+# recorded figures; SIGNOFF_RECORD=--record renews those of ECO 1.
+OWN_CHECKS = views clock-schedule-final sram-hold-final reset-timing checks scan-shift xcheck-netlist
+SIGNOFF_JOBS = 6
+SIGNOFF_RECORD ?=
+signoff: eco eco1
+	@mkdir -p build/signoff
 	@status=0; \
-	signoff run signoff/vcb.toml -j $(NUM_CORES) --record > $(SIGNOFF_LOG) 2>&1 & run=$$!; \
-	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
-	wait $$run || status=1; \
-	cat $(SIGNOFF_LOG); \
+	signoff run signoff/vcb.toml -j $(SIGNOFF_JOBS) > build/signoff/vcb.log 2>&1 & release=$$!; \
+	signoff run signoff/vcb_eco1.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) > build/signoff/vcb_eco1.log 2>&1 & eco1=$$!; \
+	for variant in eco eco1; do \
+		for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory VARIANT=$$variant $$check || status=1; done; \
+	done; \
+	$(MAKE) --no-print-directory xcheck eco1-xcheck || status=1; \
+	wait $$release || status=1; \
+	wait $$eco1 || status=1; \
+	tail -n 3 build/signoff/vcb.log build/signoff/vcb_eco1.log; \
 	exit $$status
 
-# Continuous integration: the reference model's tests, the four-state
-# simulation and its bad input, the rid proof with its bad inputs, lock,
-# design, bench, coverage and mutants, then the flow through global
-# placement with its floorplan check, the checks' own bad inputs, the
-# four-state simulation of the placed netlist and the early sign-off run on
-# the globally placed database
+# Continuous integration, in two groups side by side. The first runs the
+# flow through global placement with its floorplan check, the checks' own
+# bad inputs, the four-state simulation of the placed netlist and the early
+# sign-off run on the globally placed database. The second runs the
+# reference model's tests, the four-state simulation and its bad input, the
+# rid proof with its bad inputs, lock, design and bench of release 1.0,
+# whose RTL and bench are frozen, and then ECO 1's patch, model tests,
+# four-state simulation, queue proof, design, bench, coverage and mutants.
+# The directed tests' bad inputs (make eco1-bench-selftest) take about 40
+# CPU-minutes and run outside CI.
+CI_JOBS = 4
 ci:
-	python3 -m pytest -q tests
-	$(MAKE) xcheck xcheck-selftest rid-reset
-	signoff run signoff/vcb.toml --only lock,design,bench,coverage,mutants -j $(NUM_CORES) --out build/signoff/ci_function
-	$(MAKE) place-gp
-	$(MAKE) check-floorplan-gp check-floorplan-selftest
+	$(MAKE) --no-print-directory -j 2 ci-flow ci-function
+
+ci-flow:
+	$(MAKE) --no-print-directory place-gp
+	$(MAKE) --no-print-directory check-floorplan-gp check-floorplan-selftest
 	VCB_XCHECK_DIR=build/tb/xcheck_netlist_gp tb/xcheck_netlist.sh $(RESULTS)/3_3_place_gp.odb
 	signoff run signoff/vcb.toml --early $(RESULTS)/3_3_place_gp.odb --out build/signoff/ci_early
+
+ci-function:
+	python3 -m pytest -q tests
+	$(MAKE) --no-print-directory xcheck xcheck-selftest rid-reset
+	signoff run signoff/vcb.toml --only lock,design,bench -j $(CI_JOBS) --out build/signoff/ci_function
+	$(MAKE) --no-print-directory eco1-src eco1-model eco1-xcheck eco1-queue
+	signoff run signoff/vcb_eco1.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out build/signoff/ci_eco1
 
 clean-flow:
 	rm -rf $(FLOW_WORK)
