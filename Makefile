@@ -20,7 +20,7 @@ STAMPS = $(FLOW_WORK)/stamps
 	check-floorplan-selftest clock-schedule-selftest scan-shift scan-shift-selftest views views-selftest xcheck xcheck-selftest \
 	xcheck-netlist xcheck-netlist-selftest rid-reset reset-timing checks checks-selftest clock-schedule-final sram-hold-final clean-flow \
 	eco1-src eco1-model eco1-xcheck eco1-queue eco1-bench eco1-bench-selftest ci-flow ci-function lef-pins lef-pins-selftest \
-	eco1-frozen eco1-frozen-check eco1-frozen-selftest
+	eco1-frozen eco1-frozen-check eco1-frozen-selftest signoff-release signoff-eco1
 
 all: finish
 
@@ -408,7 +408,7 @@ xcheck-selftest:
 
 # The same on the final netlist, with its bad input
 xcheck-netlist: $(VARIANT)
-	tb/xcheck_netlist.sh $(FINAL)/6_final.odb
+	VCB_XCHECK_DIR=build/tb/xcheck_netlist$(SUFFIX) tb/xcheck_netlist.sh $(FINAL)/6_final.odb
 
 xcheck-netlist-selftest: $(VARIANT)
 	tests/cases/xcheck_netlist_fault.sh $(FINAL)/6_final.odb
@@ -444,12 +444,20 @@ ECO1_SRC = build/eco1/src
 ECO1_RTL_DIR = $(ECO1_SRC)/rtl
 ECO1_RTL = $(ECO1_RTL_DIR)/vcb_pkg.sv $(filter-out $(ECO1_RTL_DIR)/vcb_pkg.sv,$(addprefix $(ECO1_RTL_DIR)/,$(notdir $(RTL_FILES))))
 
-eco1-src:
+# The copy is made again only when a patch or a copied file changes, so that
+# a sign-off run reading it is never cut short by another target
+ECO1_SRC_HASH := $(shell cat $(ECO1_PATCHES) $$(find rtl tb model -type f | sort) tests/test_model.py | sha256sum | cut -c1-16)
+ECO1_SRC_STAMP = $(ECO1_SRC)/.patched.$(ECO1_SRC_HASH)
+
+eco1-src: $(ECO1_SRC_STAMP)
+
+$(ECO1_SRC_STAMP):
 	rm -rf $(ECO1_SRC)
 	mkdir -p $(ECO1_SRC)/tests
 	cp -r rtl tb model $(ECO1_SRC)/
 	cp tests/test_model.py $(ECO1_SRC)/tests/
 	for patch in $(ECO1_PATCHES); do patch -p1 -s -N -d $(ECO1_SRC) < $$patch || exit 1; done
+	touch $@
 
 eco1-model: eco1-src
 	python3 -m pytest -q $(ECO1_SRC)/tests
@@ -499,26 +507,38 @@ eco1-bench-selftest: eco1-src
 early: place
 	signoff run signoff/vcb.toml --early $(RESULTS)/3_place.odb
 
-# Sign-off of both levels: release 1.0 (vcb) and ECO 1 (vcb_eco1), each
-# in both modes, and beside them the hand-off views and the project's own
-# checks of each final layout, which only read it. Every check runs; the
-# target fails if any failed. The release level is compared with its
-# recorded figures; SIGNOFF_RECORD=--record renews those of ECO 1.
+# Sign-off of both levels, release 1.0 (vcb) and ECO 1 (vcb_eco1), side by
+# side: for each, the signoff command in both modes and beside it the
+# hand-off views and the project's own checks of its final layout, which
+# only read it. The ECO's stage runs beside the release level's sign-off.
+# Every check runs; a target fails if any failed. The release level is
+# compared with its recorded figures; SIGNOFF_RECORD=--record renews those
+# of ECO 1. At the end the ECO's abstract must keep release 1.0's pins.
 OWN_CHECKS = views clock-schedule-final sram-hold-final reset-timing checks scan-shift xcheck-netlist
 SIGNOFF_JOBS = 6
 SIGNOFF_RECORD ?=
-signoff: eco eco1
+signoff: eco
+	@status=0; \
+	$(MAKE) --no-print-directory -j 2 signoff-release signoff-eco1 || status=1; \
+	$(MAKE) --no-print-directory lef-pins || status=1; \
+	exit $$status
+
+signoff-release: eco
 	@mkdir -p build/signoff
 	@status=0; \
-	signoff run signoff/vcb.toml -j $(SIGNOFF_JOBS) > build/signoff/vcb.log 2>&1 & release=$$!; \
-	signoff run signoff/vcb_eco1.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) > build/signoff/vcb_eco1.log 2>&1 & eco1=$$!; \
-	for variant in eco eco1; do \
-		for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory VARIANT=$$variant $$check || status=1; done; \
-	done; \
-	$(MAKE) --no-print-directory xcheck eco1-xcheck || status=1; \
-	wait $$release || status=1; \
-	wait $$eco1 || status=1; \
-	tail -n 3 build/signoff/vcb.log build/signoff/vcb_eco1.log; \
+	signoff run signoff/vcb.toml -j $(SIGNOFF_JOBS) > build/signoff/vcb.log 2>&1 & run=$$!; \
+	for check in $(OWN_CHECKS) xcheck; do $(MAKE) --no-print-directory VARIANT=eco $$check || status=1; done; \
+	wait $$run || status=1; \
+	tail -n 3 build/signoff/vcb.log; \
+	exit $$status
+
+signoff-eco1: eco1 eco1-frozen-check
+	@mkdir -p build/signoff
+	@status=0; \
+	signoff run signoff/vcb_eco1.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) > build/signoff/vcb_eco1.log 2>&1 & run=$$!; \
+	for check in $(OWN_CHECKS) eco1-xcheck eco1-queue; do $(MAKE) --no-print-directory VARIANT=eco1 $$check || status=1; done; \
+	wait $$run || status=1; \
+	tail -n 3 build/signoff/vcb_eco1.log; \
 	exit $$status
 
 # Continuous integration, in two groups side by side. The first runs the

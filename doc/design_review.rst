@@ -180,3 +180,81 @@ other checks is kept in the run records and the sign-off reports, not here.
        port owns one channel, so the case cannot arise.
      - Nothing at four channels, where the case cannot arise.
        ``short_flush`` covers the flush of a quiet channel.
+
+ECO 1
+=====
+
+The ECO that adds the error log of revision 1.1 was reviewed the same way,
+against the requirements, the plan's ECO 1 section and the released design,
+before its patch was written. Its findings are E1 to E5. The tests named
+below (``log_words``, ``log_meet``, ``log_abort``, ``log_reset``) are
+directed tests of the patched bench, which join the runs ``ecc``, ``axi``,
+``reset_dl_cfg`` and ``reset_core``, and each fails on a copy of the RTL
+patch with its case broken (``make eco1-bench-selftest``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 9 30 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - E1
+     - A reader read of cell 37 word 2 (bank 1, address 74) granted in
+       cycle 11 returns its event in cycle 16, when the reader's request
+       registers hold word 3 or 4, so the log would name the wrong word and
+       often the wrong bank. The scrubber holds its address but does not
+       bring out its bank.
+     - serious
+     - The reader queues the bank and address of each granted read, pushed
+       at the grant and popped at the return, and an abort leaves the queue
+       in step. The scrubber brings out its bank. The log sits on
+       ``clk_core`` beside the counters.
+     - ``log_words`` (single and double errors in every word of a cell, read
+       back to back by the reader and found by the scrubber), ``log_abort``
+       (a downlink reset with two reads in flight, then an error on the next
+       frame), ``make eco1-queue`` (proof of the queue's bound and of the
+       word each event names)
+   * - E2
+     - ``[frozen]`` keeping ``clock_tree`` and ``placement`` fails on every
+       new flop (a new sink) and every swept gate (a removed start cell). A
+       rerouted-net goal set to the touched nets fails, because the router
+       moves neighbours.
+     - moderate
+     - Both are kept, with ``except`` entries naming only the new flops and
+       the swept gates, with a reason. The rerouted-net goal allows for
+       neighbours.
+     - ``signoff run signoff/vcb_eco1.toml``, checks ``frozen`` and
+       ``goals``, and ``make eco1-frozen-check``
+   * - E3
+     - Release leaves already drive eight sinks
+       (``clkbuf_leaf_667_clk_core_regs``), the Liberty's fanout limit, so a
+       ninth sink fails ``electrical``.
+     - moderate
+     - New flops go only to leaves with fewer than eight sinks within reach
+       of the clock-pin slew limit. A new leaf buffer only where none exists,
+       listed.
+     - Sign-off ``electrical``, and the own clock-pin slew check on the ECO
+       layout (``make checks VARIANT=eco1``)
+   * - E4
+     - A ``clk_core`` flop put between two ``clk_cfg`` flops of a chain at
+       fast: capture up to 0.206 ns later than launch, shift hold about
+       -0.04 ns.
+     - moderate
+     - New flops go between two ``clk_core`` flops, and shift hold is
+       repaired under the shift constraints.
+     - Sign-off slack in ``shift`` at fast, and the scan shift simulation of
+       the ECO netlist with the new chain order (``make scan-shift
+       VARIANT=eco1``)
+   * - E5
+     - ``rst_cfg_n`` held for 100 ns while the scrubber finds an error: if a
+       reset counted as a clear, the log would stay valid while
+       ``ECC_CORRECTED`` reads 0.
+     - minor
+     - A reset is not a clear. Either reset returns the log to invalid and
+       drops events during it, as for the counters.
+     - ``log_reset`` (a ``clk_cfg`` reset that ends between two reader
+       events one cycle apart, and a core reset with the log valid before
+       it), model test of the resets
