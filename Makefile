@@ -518,8 +518,12 @@ OWN_CHECKS = views clock-schedule-final sram-hold-final reset-timing checks scan
 SIGNOFF_JOBS = 6
 SIGNOFF_RECORD ?=
 signoff: eco
+	@mkdir -p build/signoff
 	@status=0; \
-	$(MAKE) --no-print-directory -j 2 signoff-release signoff-eco1 || status=1; \
+	$(MAKE) --no-print-directory signoff-release > build/signoff/release.log 2>&1 & release=$$!; \
+	$(MAKE) --no-print-directory signoff-eco1 || status=1; \
+	wait $$release || status=1; \
+	cat build/signoff/release.log; \
 	$(MAKE) --no-print-directory lef-pins || status=1; \
 	exit $$status
 
@@ -553,7 +557,13 @@ signoff-eco1: eco1 eco1-frozen-check
 # CPU-minutes and run outside CI.
 CI_JOBS = 4
 ci:
-	$(MAKE) --no-print-directory -j 2 ci-flow ci-function
+	@mkdir -p build
+	@status=0; \
+	$(MAKE) --no-print-directory ci-flow > build/ci_flow.log 2>&1 & flow=$$!; \
+	$(MAKE) --no-print-directory ci-function || status=1; \
+	wait $$flow || status=1; \
+	cat build/ci_flow.log; \
+	exit $$status
 
 ci-flow:
 	$(MAKE) --no-print-directory place-gp

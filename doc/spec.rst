@@ -1322,6 +1322,78 @@ wrapper, with ``scan_en`` on their test enable, so every gated flop shifts.
 There is one gate per port on ``clk_ing`` (parser and FIFO write side), one
 per port packer on ``clk_core`` and one on the framer, nine in all.
 
+ECO 1: the error log
+====================
+
+Release 1.0 was signed off at commit c7f3a21 (run release-1). Revision 1.1
+adds the two error-log registers of the interface specification's section
+Error log, ``ECC_UNCORRECTABLE_ADDR`` at 0x194 and ``ECC_CORRECTED_ADDR`` at
+0x198, and ``VERSION`` reads 0x5643_0101. The change is made as a functional
+ECO on release 1.0's final database, so that the released layout stays as it
+was signed off wherever the change does not reach.
+
+Design
+------
+
+The frame reader's error event comes about five core cycles after its read
+was granted, when its request registers already hold a later word, since a
+read issues every cycle. The reader therefore keeps the bank and address of
+each granted read in a two-entry queue, pushed at the grant and popped when
+the word returns. Every bank returns a read four cycles after its grant, so
+words return in grant order, and the reader never has more than two reads in
+flight, because each read reserves one of the two places of its return
+buffer and nothing issues after an abort until the reads in flight have
+returned. An abort leaves the queue alone, since the discarded reads still
+return and still count their errors. The event registers carry the popped
+bank and address beside the event.
+
+The scrubber's bank and address registers hold through its slot, so its
+event, which comes in phase 6 of the slot, only needs its bank brought out.
+
+The log sits in ``regs`` on ``clk_core`` beside the counters, with the same
+clear (the core write of its address) and the same synchronous resets. A
+register on ``clk_cfg`` would miss an event that lasts one core cycle in the
+first half of a ``clk_cfg`` cycle. Each entry holds 13 bits: valid, source,
+bank and address. It loads the event of the cycle whenever it is invalid or
+being cleared, so an event in the cycle of a clear is kept, and the
+scrubber's event is taken when both come in one cycle.
+
+How the change is built
+-----------------------
+
+Release 1.0's RTL, bench, reference model, constraints and flow stay as they
+are, so ``make`` still rebuilds the release's database, and its stage
+hashes stay those of run release-1. Every RTL, bench and model change is a
+patch in ``eco/eco1/``, which ``make eco1-src`` applies to a copy in
+``build/eco1/src/``. The ECO itself is the make stage ``eco1``
+(``FLOW_VARIANT`` ``eco1``), a sequence of Tcl scripts on release 1.0's final
+database:
+
+#. Synthesize the patched RTL with the release's synthesis settings.
+#. Copy the fan-in cones of the new registers and of the registers whose
+   next-state function changed into the database. Registers keep their
+   names between the two netlists, gates and nets do not. Sweep the gates
+   that no longer drive anything.
+#. Place the new cells in free space beside the logic they connect to, with
+   every release cell locked, so that no release cell moves.
+#. Connect each new flop's clock pin to an existing leaf of its clock that
+   drives fewer than eight sinks (the kit's fanout limit) and is close
+   enough for the clock-pin transition limit of 0.25 ns.
+#. Put the new flops on a scan chain between two ``clk_core`` flops and
+   write the new chain definition, then repair shift hold under the shift
+   constraints.
+#. Route the touched nets incrementally, repair setup, hold, slew and
+   capacitance in rounds on extracted parasitics, then antennas, fill and
+   the GDS.
+
+Sign-off of the ECO is the level ``vcb_eco1`` with the same locked limits,
+the patched copy as its design, the resynthesized netlist and the ECO's
+database. Its ``[frozen]`` table starts from release 1.0's final database
+and keeps ports, pins, pin order, outline, placement and the clock tree,
+except for the new flops (new sinks of the tree) and the swept gates.
+
+@ECO1_TARGETS@
+
 Related documents
 =================
 
