@@ -12,6 +12,19 @@ Figures that come from a layout run are collected in `Figures of the
 release run`_ at the end, each with the run that made it. Everything else
 here is the plan and holds for every run.
 
+Revision 1.1
+============
+
+Revision 1.1 is release 1.0 with the error log of ECO 1. For the chip,
+nothing at the ports changes: the pins, their order, layers and shapes, the
+outline, the port budgets and the constraints are release 1.0's, and the
+abstract's pins are checked equal to release 1.0's (``make lef-pins``).
+Software sees two new read-only registers, ``ECC_UNCORRECTABLE_ADDR`` at
+0x194 and ``ECC_CORRECTED_ADDR`` at 0x198, which answer OKAY where release
+1.0 answered SLVERR, and ``VERSION`` reads 0x5643_0101. The scan chains hold
+61 more flops, so a chain's length and the pattern files change, and the
+timing models, netlists and parasitics are those of the ECO layout.
+
 Clocks
 ======
 

@@ -1392,7 +1392,25 @@ database. Its ``[frozen]`` table starts from release 1.0's final database
 and keeps ports, pins, pin order, outline, placement and the clock tree,
 except for the new flops (new sinks of the tree) and the swept gates.
 
-@ECO1_TARGETS@
+Targets of the ECO
+------------------
+
+The targets follow from the size of the patch, and the sign-off
+configuration holds them as goals on the frozen figures. The resynthesized
+cones of the 61 new flops and of the 15 changed registers (bits 31, 30 and
+10 to 0 of ``s_axi_rdata``, and the SLVERR bit of ``s_axi_rresp`` and
+``s_axi_bresp``) hold 1,053 gates, and 48 tie cells give their constants,
+1,162 cells in all. Repair buffers, antenna diodes and any new clock leaf
+buffer come on top. We allow 40% of the patch for them, so at most 1,650
+cells are added. The old cones of the changed registers leave 565 gates
+that drive nothing else, and at most 600 cells may be removed. No release
+cell may move or change size.
+
+The router also moves wires of nets that the ECO did not touch, wherever
+they share a routing region with a touched net. In release 1.0's own ECO,
+32 touched nets gave 104 rerouted nets, 3.25 times as many. ECO 1 touches
+about 2,000 nets (the new cells' nets and the release nets that gained or
+lost a pin), so the goal allows 6,500 rerouted nets.
 
 Related documents
 =================
