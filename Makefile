@@ -109,12 +109,13 @@ eco: $(STAMPS)/eco.$(ECO_HASH)
 
 # Reports and checks
 #
-# They read the final layout of VARIANT: eco is release 1.0's (the routed
-# design after its electrical ECO), eco1 is ECO 1's. Output folders of eco1
-# carry the suffix _eco1.
-VARIANT ?= eco
+# They read the final layout of VARIANT: eco1, the default, is ECO 1's
+# (release 1.1), eco is release 1.0's (the routed design after its
+# electrical ECO). Output folders of eco1 carry the suffix _eco1.
+VARIANT ?= eco1
 FINAL = $(FLOW_WORK)/results/ihp-sg13g2/vcb/$(VARIANT)
 SUFFIX = $(if $(filter eco,$(VARIANT)),,_$(VARIANT))
+ECO1_SPEF = $(FLOW_WORK)/results/ihp-sg13g2/vcb/eco1/eco_slow.spef
 
 timing-place: place
 	$(ORFS) RUN_SCRIPT=$(CURDIR)/flow/report_timing.tcl VCB_STAGE=3_place run
@@ -147,10 +148,10 @@ sram-hold-final: $(VARIANT)
 	$(ORFS) FLOW_VARIANT=$(VARIANT) RUN_SCRIPT=$(CURDIR)/scripts/sram_hold.tcl VCB_STAGE=6_final \
 		RUN_LOG_NAME_STEM=sram_hold_6_final run
 
-# The README's picture of the routed design
+# The README's picture of the routed design; ECO 1's shows its new cells
 layout-image: $(VARIANT)
-	QT_QPA_PLATFORM=offscreen VCB_ODB=$(FINAL)/6_final.odb VCB_IMAGE=doc/layout.png \
-		openroad -no_init -exit scripts/layout_image.tcl
+	QT_QPA_PLATFORM=offscreen VCB_ODB=$(FINAL)/6_final.odb VCB_IMAGE=doc/layout$(SUFFIX).png \
+		$(if $(SUFFIX),VCB_HIGHLIGHT=$(FINAL)/eco1_added.txt) openroad -no_init -exit scripts/layout_image.tcl
 
 CHECK_FLOORPLAN = VCB_CONFIG=flow/config.mk VCB_FLOORPLAN=$(RESULTS)/2_1_floorplan.odb \
 	openroad -no_init -exit scripts/check_floorplan.tcl
@@ -388,7 +389,7 @@ checks-selftest: $(VARIANT)
 
 # Worst recovery and removal slack per reset in both modes, on the final
 # layout with the last ECO round's extraction
-reset-timing: $(VARIANT)
+reset-timing: $(VARIANT) $(if $(SUFFIX),$(ECO1_SPEF))
 	@mkdir -p $(CHECKS)
 	@status=0; \
 	for mode in func shift; do \
@@ -502,7 +503,14 @@ eco1-frozen-selftest: eco1
 eco1-bench-selftest: eco1-src
 	tests/cases/eco1_faults.sh
 
--include flow/eco1/eco1.mk
+include flow/eco1/eco1.mk
+
+# Parasitics of ECO 1's final layout at slow and fast, extracted as release
+# 1.0's ECO extracts its own, for the reset timing report
+$(ECO1_SPEF): $(STAMPS)/eco1.$(ECO1_HASH)
+	cp $(FLOW_WORK)/results/ihp-sg13g2/vcb/eco1/6_final.odb $(FLOW_WORK)/results/ihp-sg13g2/vcb/eco1/eco_input.odb
+	cp $(FLOW_WORK)/results/ihp-sg13g2/vcb/eco1/6_final.sdc $(FLOW_WORK)/results/ihp-sg13g2/vcb/eco1/eco_input.sdc
+	$(ORFS) FLOW_VARIANT=eco1 RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=6_eco1_extract run
 
 early: place
 	signoff run signoff/vcb.toml --early $(RESULTS)/3_place.odb

@@ -1400,11 +1400,13 @@ configuration holds them as goals on the frozen figures. The resynthesized
 cones of the 61 new flops and of the 15 changed registers (bits 31, 30 and
 10 to 0 of ``s_axi_rdata``, and the SLVERR bit of ``s_axi_rresp`` and
 ``s_axi_bresp``) hold 1,053 gates, and 48 tie cells give their constants,
-1,162 cells in all. Repair buffers, antenna diodes and any new clock leaf
+1,162 cells in all. Where a gate computes what a release net already
+carries, the ECO takes that net instead of a copy, which only lowers the
+count. Fanout and repair buffers, antenna diodes and any new clock leaf
 buffer come on top. We allow 40% of the patch for them, so at most 1,650
-cells are added. The old cones of the changed registers leave 565 gates
-that drive nothing else, and at most 600 cells may be removed. No release
-cell may move or change size.
+cells are added. Copied without any reuse, the old cones of the changed
+registers leave 565 gates that drive nothing else, so at most 600 cells may
+be removed. No release cell may move or change size.
 
 The router also moves wires of nets that the ECO did not touch, wherever
 they share a routing region with a touched net. In release 1.0's own ECO,

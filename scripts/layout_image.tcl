@@ -3,8 +3,9 @@
 # Run as: openroad -no_init -exit scripts/layout_image.tcl with
 #   VCB_ODB        the routed database (6_final.odb)
 #   VCB_IMAGE      the PNG to write
-#   VCB_HIGHLIGHT  optional: an instance name pattern (eco1_*, say) whose
-#                  cells are highlighted over the layout without its wires
+#   VCB_HIGHLIGHT  optional: a list of cells to highlight over the layout
+#                  without its wires, one per line as KIND NAME (the ECO's
+#                  eco1_added.txt)
 
 read_db $::env(VCB_ODB)
 set highlight ""
@@ -28,17 +29,27 @@ gui::show {
     if {$highlight ne ""} {
         gui::set_display_controls "Shape Types/Routing/*" visible false
         gui::set_display_controls "Instances/Physical/*" visible false
-        set count 0
-        foreach inst [[ord::get_db_block] getInsts] {
-            if {[string match $highlight [$inst getName]]} {
-                gui::highlight_inst [$inst getName] 0
-                incr count
+        set file [open $highlight]
+        set names {}
+        foreach line [split [read $file] "\n"] {
+            if {[string index $line 0] ne "#" && [regexp {^\S+\s+(\S+)} $line -> name]} {
+                lappend names $name
             }
         }
-        if {$count == 0} {
-            error "no instance matches $highlight"
+        close $file
+        set block [ord::get_db_block]
+        set count 0
+        foreach name $names {
+            if {[$block findInst $name] eq "NULL"} {
+                error "$highlight names $name, which the layout does not have"
+            }
+            gui::highlight_inst $name 0
+            incr count
         }
-        puts "highlighted $count instances matching $highlight"
+        if {$count == 0} {
+            error "$highlight names no cell"
+        }
+        puts "highlighted $count cells of $highlight"
     }
     save_image -width 800 $::env(VCB_IMAGE)
 } false

@@ -2,7 +2,7 @@
 # release 1.0's final database. The limits are the same locked file as the
 # release level's; the design is the patched copy that make eco1-src writes.
 
-include = "signoff/vcb.limits.toml"
+include = ["signoff/vcb.limits.toml", "signoff/vcb_eco1_frozen.toml"]
 design = "eco/eco1/design.json"
 patience = 4
 
@@ -16,6 +16,29 @@ synth = "build/flow/results/ihp-sg13g2/vcb/eco1/1_2_yosys.v"
 odb = "build/flow/results/ihp-sg13g2/vcb/eco1/6_final.odb"
 gds = "build/flow/results/ihp-sg13g2/vcb/eco1/6_final.gds"
 
+
+# Targets of the ECO on the frozen figures, derived in the specification's
+# section ECO 1 from the size of the patch: 1,162 cells (1,053 cone gates,
+# 61 flops, 48 tie cells) and 565 swept gates
+[[goal]]
+figure = "cells_added"
+max = 1650
+
+[[goal]]
+figure = "cells_removed"
+max = 600
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 6500
 
 # Modes
 
