@@ -314,6 +314,62 @@ a copy of the RTL in which ``irq`` resets to unknown.
 pointer (Gray bit 0) high in the final database, which leaves ``dl_valid``
 and ``dl_sof`` unknown after reset.
 
+Error log of ECO 1
+==================
+
+Revision 1.1's bench is release 1.0's with the patch ``eco/eco1/tb.patch``,
+built on the patched copy (``make eco1-bench``). Four directed tests join
+existing runs, so the bench still has twelve runs:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Test (run)
+     - What it shows
+   * - ``log_words`` (``ecc``)
+     - A single and a double error in every word of one cell, read back to
+       back by the frame reader and then found by the scrubber, each logged
+       with its bank, address and source. In a cell with five errors the
+       first of each kind is logged and the others only counted. A clear
+       empties the log.
+   * - ``log_meet`` (``axi``)
+     - A clearing write in the cycle of an event keeps the event, and a
+       reader and a scrubber event of one kind in one cycle log the
+       scrubber's. The cycles are arranged from the pins: a downlink reset
+       makes the reader read two words again in consecutive cycles at a
+       known core cycle, and the counter-clear rule locates them against a
+       clear.
+   * - ``log_abort`` (``reset_dl_cfg``)
+     - A downlink reset with two reads in flight, then an error on the next
+       frame, logged at its own word.
+   * - ``log_reset`` (``reset_core``)
+     - A ``clk_cfg`` reset that ends between two reader events one cycle
+       apart drops the first and logs the second. A core reset leaves the
+       log invalid, and the first event after the sweep is logged.
+   * - ``axi`` (``axi``)
+     - ``VERSION`` reads 0x5643_0101, 0x194 and 0x198 answer OKAY, read 0
+       after reset and clear on a write, and the other unmapped addresses
+       still answer SLVERR.
+
+``make eco1-bench-selftest`` applies each of eight bugs to a copy of the
+RTL patch and requires the test that covers it to fail: the reader logging
+the word being requested, later events overwriting the log, a clear that
+drops an event of its cycle, the reader winning a tie, the queue emptied by
+an abort, a ``clk_cfg`` reset that leaves the log valid, a log held in reset
+one cycle longer than the counters, and ``VERSION`` unchanged. At commit
+cb7a497 all eight failed where they should (12 minutes on four threads).
+
+``make eco1-queue`` proves by k-induction, on the frame reader beside a
+bank model that returns each read four cycles after its grant, that at most
+two reads are in flight and that every event names the word of its own
+read. Its bad input, the queue emptied by an abort, fails at step 5.
+
+On the patched copy, ``signoff run --only design,bench,coverage,mutants``
+of level ``vcb_eco1`` passed (at commit 8efb562, in CI). The two survivors
+of its mutant draw are release 1.0's (``rid`` and ``deq_fire``); none lies
+in the new logic.
+
 Known gaps
 ==========
 
@@ -329,3 +385,11 @@ Known gaps
   domains together, with little traffic. An output that becomes unknown only
   under load, or after a reset of one domain alone, is not seen, and data
   outputs are not checked.
+- The error log tests find their cycles from the pins through fixed
+  latencies (the counter-clear rule, the downlink reset's re-read, the
+  interrupt). Probes in the local build confirmed that three clears met an
+  event in their cycle, two reader and scrubber events coincided and two
+  aborts met two reads in flight, but the sign-off build has no probe.
+- A bug that mishandles both discarded reads of an abort with two in flight
+  falls back into step by itself, so ``log_abort`` catches the queue fault
+  only in its trials with one read in flight.

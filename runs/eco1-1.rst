@@ -1,0 +1,108 @@
+eco1-1: ECO 1, the error log, on release 1.0's final database
+=============================================================
+
+``make eco1`` with the ECO scripts of commit 67fb718, in a checkout whose
+``build/`` held run release-1's stages (their hashes are unchanged, and run
+rebuild-2 rebuilt them from an empty folder byte for byte), on four
+threads. Synthesis of the patched RTL took 2 minutes. The stage itself ran
+80 minutes: the patch 1, placement 1, clock 1, scan 1, repair 5, routing
+38 (global and detailed), antennas and fill 25, the final report 7 and the
+GDS and change list 1.
+
+The patch
+---------
+
+Against release 1.0's synthesized netlist the resynthesized one has 183 new
+endpoints (61 flops and their bits), 15 changed ones (bits 31, 30 and 10 to
+0 of ``s_axi_rdata`` and the SLVERR bits of ``s_axi_rresp`` and
+``s_axi_bresp``) and none gone. The scrubber's ``bank`` register comes out
+of synthesis as ``scrub_bank`` and is matched to the release register by
+function. Of the 1,053 gates in the new cones, 133 compute a function that
+a release net already carries, so those nets were taken, and 896 gates
+were copied::
+
+    ECO 1: 183 new endpoints, 15 changed, 0 gone
+    ECO 1: 61 new flops
+    ECO 1: 133 of 1053 new gates match a release net in function
+    ECO 1: 137 pins reconnected, 896 gates copied, 48 tie cells, 196 release nets taken as they are
+    ECO 1: 517 cells swept
+    ECO 1: 1031 new cells placed, none of 62499 release cells moved; legalization moved them 5.3 um on average, 76.4 at most
+    ECO 1: SRAM clock pins moved by at most 0.000 ns from their release latency
+
+Every new flop went to an existing leaf of ``clk_core`` that had fewer than
+eight sinks, within 240 um and 0.075 ns of slew at placement; no leaf buffer
+was added. The new flops joined six of the eight chains between two
+``clk_core`` flops (chain 2 took 27, chain 4 16, chains 0 and 1 seven
+each, chain 3 three and chain 5 one), and the chain definition was written
+again.
+
+Repair and routing
+------------------
+
+Repair in functional mode added 28 buffers on the new logic and shift mode
+needed none. Global routing of the 1,980 touched nets had no overflow::
+
+    ECO 1: 1980 nets routed again, 921 of them had wires; 0 overflowing global-route cells
+    ECO 1: at global route, setup 0.243 ns (slow) 2.548 (fast), hold 0.216 (slow) 0.048 (fast)
+
+Detailed routing ended with no violation. One round of antenna repair put
+26 diodes on 12 nets, and routing again ended clean. An earlier attempt
+repaired antennas in the routing session and crashed in the global
+router's antenna repair (signal 11 in ``grt::GlobalRouter::addDirtyNet``),
+because that session's router knew only the touched nets, so antennas and
+fill now run in a session of their own (``flow/eco1/finish.tcl``). The
+flow's final report read setup +0.142 ns and hold +0.023 ns.
+
+Frozen figures::
+
+    cells added                          1085
+      flop                                 61
+      cone                                896
+      tie                                  48
+      fanout                               26
+      repair_func                          28
+      antenna                              26
+    cells removed                         517
+    release cells moved                     0
+    release cells resized                   0
+    nets routed again                    1980
+
+Sign-off
+--------
+
+``make signoff-eco1`` at commit 67fb718 in the same checkout ran ``signoff
+run signoff/vcb_eco1.toml`` beside the own checks of the ECO layout, and a
+``--record`` run of the same configuration ran beside it with its own
+output folder. The first checks of the plain run::
+
+    PASS  frozen       7 of 7 items passed, 589 s
+          note: placement: frozen.except allows 517 changes
+          note: clock_tree: frozen.except allows 61 changes
+    PASS  electrical   19 of 19 items passed, 416 s
+    FAIL  slack        38 of 39 items passed, 446 s
+          fail setup/func/slow_1p08V_125C: -0.35902 ns (at least 0), u_rst_core.stage[1]$_DFF_PN0_/Q to
+          u_port1.u_core_gate.u_cell/GATE; 1 of 16531 endpoints miss, by 0.359 ns in all
+
+The failing path is a release path. Timed on release-1's layout it has
++0.616 ns. Side by side, every stage but one is the same; the core reset
+tree's root net, driven by the nand2_1 ``_101450_``, carries seven more
+loads::
+
+    release-1   1  0.020  0.248  0.324  3.637 ^ _101450_/Y (sg13g2_nand2_1)
+    eco1-1      8  0.145  0.923  0.954  4.268 ^ _101450_/Y (sg13g2_nand2_1)
+
+The reset pins of seven new flops of the frame reader (asynchronous reset,
+as the RTL has it) were joined to the net that the resynthesized netlist
+names, which in the layout is the root of the reset tree; the tree's
+leaves near them had no room under the fanout limit of eight, and the
+repair step leaves release nets alone. The root's delay rose by 0.63 ns and
+its slew by 0.68 ns, so every reset-tree path arrives about 0.97 ns later,
+and the clock-gate enable of port 1, which the reset gates, misses. The fix
+is to give new loads on a release net a buffer of their own wherever the
+net's driver is weak or its paths are short of slack, or to hang them on a
+new leaf of the tree.
+
+At this commit the rest of the plain run (``gatesim``, ``equiv``, ``rtl``,
+``drc``, ``lvs``, ``power``, ``ir``, ``mutants``, ``record``), the
+``--record`` run and the own checks beyond the clock schedule and reset
+timing were still running. ``--release`` has not run.

@@ -12,10 +12,11 @@ at 120 MHz, with OpenROAD-flow-scripts and our own Tcl hooks.
 
 ![Layout of vcb, run release-1](doc/layout.png)
 
-The picture shows the final layout of run release-1: the four 512x64 data
-SRAMs at the corners, each bank's 512x16 code SRAM at the west or east edge,
-the free-list and link SRAMs one above the other at the centre of the north
-edge, and the standard cells and their wiring between them (Metal5 in pink).
+The picture shows the final layout of run release-1 (release 1.0): the four
+512x64 data SRAMs at the corners, each bank's 512x16 code SRAM at the west
+or east edge, the free-list and link SRAMs one above the other at the
+centre of the north edge, and the standard cells and their wiring between
+them (Metal5 in pink).
 
 The specification is in `doc/` (reStructuredText): the design and its
 floorplan and clocking in `doc/spec.rst`, ports and registers in
@@ -25,7 +26,7 @@ design review, the protocol models and the verification page.
 ## Status
 
 RTL freeze is declared and the outline is fixed (die 2,366.88 x
-1,489.32 um, 3,525,042.8 um², a goal of the locked limits). Since the
+1,489.32 um, 3,525,041.7 um², a goal of the locked limits). Since the
 freeze the RTL lost the registers that synthesis had merged or recoded,
 each for a line of sign-off's `rtl` report (the specification lists them).
 
@@ -52,7 +53,7 @@ RTL.
 | target | specification | measured | run |
 |---|---|---|---|
 | downlink word rate (words per `dl_ready` cycle) | 1.0 | 1.0 (5,698 of 5,698) | bench `workload`, RTL |
-| die outline, fixed at RTL freeze | 3,524,000 to 3,526,000 um² | 3,525,042.8 um² (2,366.88 x 1,489.32 um) | release-1 |
+| die outline, fixed at RTL freeze | 3,524,000 to 3,526,000 um² | 3,525,041.7 um² (2,366.88 x 1,489.32 um) | release-1 |
 | utilization (cells and SRAMs) | 52% at the floorplan | 56.78% final | release-1 |
 | global-route overflow | 0 | 0 | release-1 |
 | setup after global route (flow's parasitics) | near 0 | -0.121 ns, one endpoint | release-1 |
@@ -110,8 +111,8 @@ did not check density.
 
 ## Release 1.0
 
-Release 1.0 is declared at commit c7f3a21 (tag `v1.0`), the commit of run
-release-1.
+Release 1.0 is declared at commit c7f3a21, the commit of run release-1.
+Releases are named by their commit.
 After `make signoff` had ended in SIGNOFF PASS with nothing open,
 `signoff run signoff/vcb.toml --release` in the same checkout, against the
 figures that `--record` had just written, ended in **SIGNOFF PASS** (see
@@ -126,6 +127,68 @@ supply pins, SPEF per corner, Liberty per mode and corner (each compared
 with flat timing), SDC per mode and the skew schedule. The integration
 notes describe each file and what the chip must provide around the block.
 
+## Release 1.1 (ECO 1, the error log)
+
+Revision 1.1 adds two read-only registers that hold the first corrected and
+the first uncorrectable error event since they were last cleared, with the
+bank, word address and the unit that found it (`ECC_CORRECTED_ADDR` at
+0x198, `ECC_UNCORRECTABLE_ADDR` at 0x194), and `VERSION` reads
+0x5643_0101. It is made as a functional ECO on release 1.0's final
+database: release 1.0's RTL, bench, model, constraints and flow are
+unchanged (their stage hashes are run release-1's), every RTL, bench and
+model change is a patch in `eco/eco1/`, and `make eco1` is a scripted stage
+that copies the changed registers' cones into the released layout. Pins,
+pin order, outline, placement and the clock tree stay as released, except
+for the new flops and the swept gates. The specification's section ECO 1
+gives the design and derives the targets; the integration notes say what
+changed for the chip (nothing at the pins).
+
+![Layout of vcb, run eco1-1](doc/layout_eco1.png)
+
+The picture shows ECO 1's final layout (run eco1-1) with its 1,059 new
+cells highlighted, without the wiring: the new read-data cones beside the
+AXI read registers in the south-west, the error log north-east of them and
+the frame reader's queue towards the centre.
+
+Release 1.1 is **not signed off** yet. Run eco1-1 (`runs/eco1-1.rst`)
+built the ECO with `make eco1` in 80 minutes on release-1's database:
+1,085 cells added (896 copied cone gates, 61 flops, 48 ties, 26 fanout and
+28 repair buffers, 26 antenna diodes), 517 gates swept, no release cell
+moved or resized, no new clock leaf buffer, 1,980 nets routed again, and
+detailed routing and antennas clean. `signoff run signoff/vcb_eco1.toml`
+on that layout, at commit 67fb718, passed `frozen` (the new flops and swept
+gates as its only exceptions), `electrical`, `crossings`, `placement`,
+`bench`, `coverage` and the constraint checks, and failed `slack` at one
+endpoint: setup in `func` at slow is -0.359 ns from the core reset
+synchronizer to port 1's clock gate, where release 1.0 had +0.616 ns. The
+ECO put the reset pins of seven new flops on the reset tree's root net,
+which a single nand2_1 drives, so the whole tree arrives 0.97 ns later. The
+fix is to give such new loads a buffer of their own or a leaf of the tree
+with room; it stands in `signoff/pending` with the figure. The rest of that
+run, the `--record` run and the own checks of the ECO layout were still
+running at this commit, and `--release` has not run.
+
+| target (release 1.1) | specification | measured | run |
+|---|---|---|---|
+| cells added (frozen figure) | 1,650 at most | 1,085 (ECO's count) | eco1-1 |
+| cells removed | 600 at most | 517 | eco1-1 |
+| release cells moved or resized | 0 | 0 | eco1-1 |
+| nets rerouted | 6,500 at most | 1,980 touched by the ECO; sign-off's figure not yet read | eco1-1 |
+| new clock leaf buffers | only where no leaf has room | none | eco1-1 |
+| global-route overflow | 0 | 0 | eco1-1 |
+| detailed-route and antenna violations | 0 | 0 (one round of antenna repair, 26 diodes) | eco1-1 |
+| setup slack, func, slow (sign-off) | 0 or better | **-0.359 ns**, one endpoint (open) | eco1-1 |
+| `frozen`, `electrical`, `crossings`, `bench`, `coverage` (sign-off) | pass | pass | eco1-1 |
+| error-log tests on their bad inputs | each bug caught | 8 of 8 | `make eco1-bench-selftest`, commit cb7a497 |
+| queue proof | proved, bad input fails | proved; bad input fails at step 5 | `make eco1-queue` |
+| mutants on the patched copy | survivors only where proved or argued | the two release survivors, none in new logic | CI, commit 8efb562 |
+
+Release 1.0's level still signs off on the same build: run rebuild-2
+rebuilt its stages from an empty `build/` at commit d83e763 (byte for byte
+release-1's database), and `make signoff-release` at commit 1865018 ended
+in SIGNOFF PASS with every own script passing and `record` within release-1's
+figures.
+
 ## Tools
 
 The project needs these installed tools: the `signoff` command (the
@@ -138,22 +201,28 @@ and rumur for the protocol models. The IHP SG13G2 kit is read from `$PDK_ROOT`.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model tests, four-state simulation and its bad input, the `rid` proof, sign-off `lock`, `design`, `bench`, `coverage` and `mutants`, the flow through global placement, the floorplan checks with their bad inputs, the four-state simulation of the placed netlist and the early sign-off run |
-| `make bench` | the twelve bench runs in Verilator; `make bench-selftest` runs `scrub_hold` and `last_read` on their bad inputs |
+| `make ci` | the test command, in two groups side by side: the flow through global placement with the floorplan checks and their bad inputs, the four-state simulation of the placed netlist and the early sign-off run; and the model tests, the four-state simulation and its bad input, the `rid` proof, sign-off `lock`, `design` and `bench` of release 1.0, then ECO 1's patched copy, model tests, four-state simulation, queue proof, and sign-off `lock`, `design`, `bench`, `coverage` and `mutants` of level `vcb_eco1` |
+| `make bench` | the twelve bench runs of release 1.0 in Verilator; `make bench-selftest` runs `scrub_hold` and `last_read` on their bad inputs |
+| `make eco1-src`, `eco1-bench`, `eco1-model`, `eco1-xcheck` | ECO 1's patches applied to a copy in `build/eco1/src`, and its bench, model tests and four-state simulation there |
+| `make eco1-bench-selftest` | each directed test of the error log on a copy of the RTL patch with its case broken (eight bugs, about 40 CPU-minutes, outside CI) |
+| `make eco1-queue` | the proof of the frame reader's queue of reads in flight, with its bad input (SymbiYosys) |
 | `make model` | the Murphi protocol models (outside CI) |
-| `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `finish` | flow stages into `build/flow/` |
-| `make eco` | the ECO rounds on the routed design; the final layout is `build/flow/results/ihp-sg13g2/vcb/eco/6_final.*` |
-| `make views` | hand-off views into `build/views/`: GDS, LEF (read back against the GDS), netlists, SPEF per corner, Liberty per mode and corner (compared with flat timing), SDC per mode, the skew schedule |
-| `make signoff` | every stage to the final layout, then `signoff run signoff/vcb.toml --record` with the views and the project's own checks beside it |
-| `make checks`, `reset-timing`, `scan-shift`, `xcheck`, `xcheck-netlist`, `clock-schedule-final`, `sram-hold-final` | the own checks one by one; each has a `-selftest` target or a bad input in `tests/cases/` |
+| `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `finish` | release 1.0's flow stages into `build/flow/` |
+| `make eco` | release 1.0's ECO rounds on the routed design; its final layout is `build/flow/results/ihp-sg13g2/vcb/eco/6_final.*` |
+| `make eco1` | ECO 1 on release 1.0's final layout (resynthesis of the patched RTL, cone copy, placement, clock, scan, repair, routing, fill, GDS); its final layout is `build/flow/results/ihp-sg13g2/vcb/eco1/6_final.*` |
+| `make views` | hand-off views of release 1.1 into `build/views_eco1/` (`VARIANT=eco` gives release 1.0's in `build/views/`): GDS, LEF (read back against the GDS), netlists, SPEF per corner, Liberty per mode and corner (compared with flat timing), SDC per mode, the skew schedule; `make lef-pins` compares the two abstracts' pins |
+| `make signoff` | both levels: release 1.0's stages, then `signoff run signoff/vcb.toml` with its own checks, and beside it ECO 1's stage, `signoff run signoff/vcb_eco1.toml` (`SIGNOFF_RECORD=--record` renews its figures) with its own checks, then `lef-pins`; `signoff-release` and `signoff-eco1` run one level |
+| `make checks`, `reset-timing`, `scan-shift`, `xcheck`, `xcheck-netlist`, `clock-schedule-final`, `sram-hold-final` | the own checks one by one, on ECO 1's layout (`VARIANT=eco` for release 1.0's); each has a `-selftest` target or a bad input in `tests/cases/` |
 | `make rid-reset` | the proof that the banks' read-result number needs no reset of its own, with its two bad inputs (SymbiYosys) |
 | `python3 -m pytest -q tests` | the reference model's tests |
 
 `build/` holds every result and is not committed.
 
 CI (`.ci/run` in a fresh clone with an empty HOME) passed on commit
-094ab5a in 29 minutes on eight threads, on c1d6596 in 29 minutes on four
-threads beside the release run, and on 4e2a8f9 in 31 minutes beside the
-layout run of release-1.
-On ac811b7 it failed sign-off's `design` check (thirteen bench runs against
-the specification's twelve), which 4e2a8f9 fixed.
+8efb562 in 24 minutes on four threads, beside the release level's sign-off
+run and the ECO's routing, with the flow group and the function group side
+by side (release 1.0's mutants and coverage left out, since its RTL and
+bench are frozen, and ECO 1's level added). Earlier it took 29 minutes on
+c1d6596 and 094ab5a, when everything ran in sequence. A run on 1865018 was
+stopped: under `make -j 2` the job server held back sby's tasks, and
+8efb562 starts the two groups as background shells instead.
