@@ -505,9 +505,29 @@ eco1-bench-selftest: eco1-src
 
 include flow/eco1/eco1.mk
 
+# A round on ECO 1's routed layout, as release 1.0's ECO rounds are: a
+# release net that the ECO gave new loads and left short of setup slack
+# hands those loads to a buffer of their own. Its input is the ECO stage's
+# filled database, kept under the stage's hash.
+ECO1_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/vcb/eco1
+ECO1_ROUND_HASH := $(call chain_hash,$(ECO1_HASH) $(call content_hash,flow/eco1_round.tcl flow/eco_extract.tcl))
+$(STAMPS)/eco1_round.$(ECO1_ROUND_HASH): | $(STAMPS)/eco1.$(ECO1_HASH)
+	$(call run_stage,eco1_round,test -f $(ECO1_RESULTS)/6_1_fill.$(ECO1_HASH).odb || \
+			cp $(ECO1_RESULTS)/6_1_fill.odb $(ECO1_RESULTS)/6_1_fill.$(ECO1_HASH).odb; \
+		cp $(ECO1_RESULTS)/6_1_fill.$(ECO1_HASH).odb $(ECO1_RESULTS)/eco_input.odb && \
+		cp $(ECO1_RESULTS)/eco1.sdc $(ECO1_RESULTS)/eco_input.sdc && \
+		$(ORFS) FLOW_VARIANT=eco1 RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=6_eco1_round_extract run && \
+		$(ORFS) FLOW_VARIANT=eco1 VCB_ECO1_COMMON=$(CURDIR)/flow/eco1/common.tcl RUN_SCRIPT=$(CURDIR)/flow/eco1_round.tcl \
+			RUN_LOG_NAME_STEM=6_eco1_round run && \
+		cp $(ECO1_RESULTS)/eco1.sdc $(ECO1_RESULTS)/6_final.sdc && \
+		$(ORFS) FLOW_VARIANT=eco1 do-6_report && $(ORFS) FLOW_VARIANT=eco1 do-gds && \
+		$(call ECO1_STEP,changes))
+
+eco1: $(STAMPS)/eco1_round.$(ECO1_ROUND_HASH)
+
 # Parasitics of ECO 1's final layout at slow and fast, extracted as release
 # 1.0's ECO extracts its own, for the reset timing report
-$(ECO1_SPEF): $(STAMPS)/eco1.$(ECO1_HASH)
+$(ECO1_SPEF): $(STAMPS)/eco1_round.$(ECO1_ROUND_HASH)
 	cp $(FLOW_WORK)/results/ihp-sg13g2/vcb/eco1/6_final.odb $(FLOW_WORK)/results/ihp-sg13g2/vcb/eco1/eco_input.odb
 	cp $(FLOW_WORK)/results/ihp-sg13g2/vcb/eco1/6_final.sdc $(FLOW_WORK)/results/ihp-sg13g2/vcb/eco1/eco_input.sdc
 	$(ORFS) FLOW_VARIANT=eco1 RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=6_eco1_extract run
