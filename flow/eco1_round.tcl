@@ -22,7 +22,7 @@ foreach {kind name} [added_cells] {
 # Release nets with new loads and too little slack
 set candidates {}
 foreach net [$::block getNets] {
-    if {[$net isSpecial]} {
+    if {[$net isSpecial] || [$net getSigType] eq "CLOCK"} {
         continue
     }
     set driver [driver_of $net]
@@ -31,7 +31,9 @@ foreach net [$::block getNets] {
     }
     set loads {}
     foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal] && [dict exists $new [[$iterm getInst] getName]]} {
+        # Clock pins stay on their leaves, as the ECO's clock step chose
+        if {[$iterm isInputSignal] && [dict exists $new [[$iterm getInst] getName]]
+            && [[$iterm getMTerm] getName] ni {CLK GATE GATE_N}} {
             lappend loads $iterm
         }
     }
