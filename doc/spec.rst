@@ -1385,6 +1385,11 @@ database:
 #. Route the touched nets incrementally, repair setup, hold, slew and
    capacitance in rounds on extracted parasitics, then antennas, fill and
    the GDS.
+#. On the routed layout, extract and give every release net that gained new
+   loads and has less than 0.1 ns of setup slack a buffer for those loads
+   (make stage ``eco1_round``). The repair of step 6 leaves release nets
+   alone, so a release net that the new loads slow down is mended here.
+   Clock nets and clock pins are left to step 4.
 
 Sign-off of the ECO is the level ``vcb_eco1`` with the same locked limits,
 the patched copy as its design, the resynthesized netlist and the ECO's

@@ -102,7 +102,31 @@ is to give new loads on a release net a buffer of their own wherever the
 net's driver is weak or its paths are short of slack, or to hang them on a
 new leaf of the tree.
 
-At this commit the rest of the plain run (``gatesim``, ``equiv``, ``rtl``,
-``drc``, ``lvs``, ``power``, ``ir``, ``mutants``, ``record``), the
-``--record`` run and the own checks beyond the clock schedule and reset
-timing were still running. ``--release`` has not run.
+The rest of that run passed as far as it went: ``power``, ``macros``,
+``routing``, ``ir``, ``rtl``, ``gatesim`` (24 runs on the resynthesized and
+the final netlist), ``lvs`` and ``mutants``. It was stopped in ``equiv`` and
+``drc`` once the round below had made a new layout, and the ``--record``
+run beside it was stopped too.
+
+The round
+---------
+
+``flow/eco1_round.tcl``, a make stage of its own after the ECO stage
+(``eco1_round``), reads the ECO's filled database with extracted parasitics
+and gives every release net that gained new loads and has less than 0.1 ns
+of setup slack a buffer for those loads. Its first run also picked a clock
+leaf with one new flop on it (slack 0.091 ns through the leaf); it was
+stopped, and clock nets and clock pins are now left out, since the clock
+step chose those leaves. The second run, at commit 9de2fed::
+
+    ECO 1 round: _025075_                                  7 new loads, setup slack -0.359 ns
+    ECO 1 round: reset_tree_278_net                        4 new loads, setup slack -0.359 ns
+    ECO 1 round: u_regs.counter\[225\]                     1 new loads, setup slack 0.091 ns
+    ECO 1 round: 3 release nets under 0.10 ns with new loads
+    ECO 1 round: 3 buffers, 6 nets routed again
+
+Detailed routing went from 76 violations to none in three passes, and the
+flow's final report read setup +0.390 ns (+0.142 before the round) and hold
++0.024 ns. The frozen figures are now 1,088 cells added and 517 removed.
+
+@SIGNOFF2@

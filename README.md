@@ -158,27 +158,29 @@ moved or resized, no new clock leaf buffer, 1,980 nets routed again, and
 detailed routing and antennas clean. `signoff run signoff/vcb_eco1.toml`
 on that layout, at commit 67fb718, passed `frozen` (the new flops and swept
 gates as its only exceptions), `electrical`, `crossings`, `placement`,
-`bench`, `coverage` and the constraint checks, and failed `slack` at one
-endpoint: setup in `func` at slow is -0.359 ns from the core reset
-synchronizer to port 1's clock gate, where release 1.0 had +0.616 ns. The
-ECO put the reset pins of seven new flops on the reset tree's root net,
-which a single nand2_1 drives, so the whole tree arrives 0.97 ns later. The
-fix is to give such new loads a buffer of their own or a leaf of the tree
-with room; it stands in `signoff/pending` with the figure. The rest of that
-run, the `--record` run and the own checks of the ECO layout were still
-running at this commit, and `--release` has not run.
+`bench`, `coverage`, `gatesim`, `rtl`, `lvs`, `mutants`, `power`, `ir` and
+the constraint checks, and failed `slack` at one endpoint: setup in `func`
+at slow was -0.359 ns from the core reset synchronizer to port 1's clock
+gate, where release 1.0 has +0.616 ns. The ECO had put the reset pins of
+seven new flops on the reset tree's root net, which a single nand2_1
+drives, so the whole tree arrived 0.97 ns later. A scripted round on the
+routed layout (`eco1_round`, commit 9de2fed) now gives such new loads a
+buffer of their own: three buffers, six nets routed again, and the flow's
+final report reads setup +0.390 ns. Sign-off of that layout was running at
+this commit, so the miss stays in `signoff/pending`, and `--release` has
+not run.
 
 | target (release 1.1) | specification | measured | run |
 |---|---|---|---|
-| cells added (frozen figure) | 1,650 at most | 1,085 (ECO's count) | eco1-1 |
+| cells added (frozen figure) | 1,650 at most | 1,088 (ECO's count, with the round) | eco1-1 |
 | cells removed | 600 at most | 517 | eco1-1 |
 | release cells moved or resized | 0 | 0 | eco1-1 |
 | nets rerouted | 6,500 at most | 1,980 touched by the ECO; sign-off's figure not yet read | eco1-1 |
 | new clock leaf buffers | only where no leaf has room | none | eco1-1 |
 | global-route overflow | 0 | 0 | eco1-1 |
 | detailed-route and antenna violations | 0 | 0 (one round of antenna repair, 26 diodes) | eco1-1 |
-| setup slack, func, slow (sign-off) | 0 or better | **-0.359 ns**, one endpoint (open) | eco1-1 |
-| `frozen`, `electrical`, `crossings`, `bench`, `coverage` (sign-off) | pass | pass | eco1-1 |
+| setup slack, func, slow (sign-off) | 0 or better | **-0.359 ns** before the round, one endpoint (open); +0.390 ns in the flow's report after it | eco1-1 |
+| `frozen`, `electrical`, `crossings`, `bench`, `coverage`, `gatesim`, `rtl`, `lvs`, `mutants`, `power`, `ir` (sign-off) | pass | pass, before the round | eco1-1 |
 | error-log tests on their bad inputs | each bug caught | 8 of 8 | `make eco1-bench-selftest`, commit cb7a497 |
 | queue proof | proved, bad input fails | proved; bad input fails at step 5 | `make eco1-queue` |
 | mutants on the patched copy | survivors only where proved or argued | the two release survivors, none in new logic | CI, commit 8efb562 |
