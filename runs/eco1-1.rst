@@ -129,4 +129,4 @@ Detailed routing went from 76 violations to none in three passes, and the
 flow's final report read setup +0.390 ns (+0.142 before the round) and hold
 +0.024 ns. The frozen figures are now 1,088 cells added and 517 removed.
 
-@SIGNOFF2@
+Sign-off of the round's layout (``make signoff-eco1`` and a ``--record`` run beside it, at commit 9de2fed) was running at this commit.
