@@ -1,7 +1,8 @@
 # ECO 1 round on the routed ECO layout. A release net to which the ECO
 # joined new loads, and whose worst setup slack at slow falls under the
-# margin, hands those loads to a buffer of its own placed among them, so
-# that the release paths through it see their release load again. Only the
+# margin, hands those loads to a buffer of its own placed beside the
+# driver, so that the release paths through it see about their release load
+# again. Only the
 # new buffers are placed and only the touched nets are routed again.
 
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -66,17 +67,13 @@ set touched {}
 set count 0
 foreach candidate $candidates {
     lassign $candidate net_name loads slack
+    # The buffer stands beside the driver, so that the release net keeps
+    # its short wire and the buffer drives the long one to the new loads
     set pins {}
-    set x 0.0
-    set y 0.0
     foreach iterm $loads {
         lappend pins [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-        lassign [location_um [$iterm getInst]] load_x load_y
-        set x [expr {$x + $load_x}]
-        set y [expr {$y + $load_y}]
     }
-    set x [expr {$x / [llength $loads]}]
-    set y [expr {$y / [llength $loads]}]
+    lassign [location_um [[driver_of [$::block findNet $net_name]] getInst]] x y
     set name eco1_round_$count
     insert_buffer -load_pins $pins -buffer_cell $buffer_cell -location [list $x $y] \
         -buffer_name $name -net_name ${name}_net

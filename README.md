@@ -211,7 +211,7 @@ and rumur for the protocol models. The IHP SG13G2 kit is read from `$PDK_ROOT`.
 | `make model` | the Murphi protocol models (outside CI) |
 | `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `finish` | release 1.0's flow stages into `build/flow/` |
 | `make eco` | release 1.0's ECO rounds on the routed design; its final layout is `build/flow/results/ihp-sg13g2/vcb/eco/6_final.*` |
-| `make eco1` | ECO 1 on release 1.0's final layout (resynthesis of the patched RTL, cone copy, placement, clock, scan, repair, routing, fill, GDS); its final layout is `build/flow/results/ihp-sg13g2/vcb/eco1/6_final.*` |
+| `make eco1` | ECO 1 on release 1.0's final layout (resynthesis of the patched RTL, cone copy, placement, clock, scan, repair, routing, fill, GDS), then a round on the routed layout that buffers new loads on release nets short of slack; its final layout is `build/flow/results/ihp-sg13g2/vcb/eco1/6_final.*` |
 | `make views` | hand-off views of release 1.1 into `build/views_eco1/` (`VARIANT=eco` gives release 1.0's in `build/views/`): GDS, LEF (read back against the GDS), netlists, SPEF per corner, Liberty per mode and corner (compared with flat timing), SDC per mode, the skew schedule; `make lef-pins` compares the two abstracts' pins |
 | `make signoff` | both levels: release 1.0's stages, then `signoff run signoff/vcb.toml` with its own checks, and beside it ECO 1's stage, `signoff run signoff/vcb_eco1.toml` (`SIGNOFF_RECORD=--record` renews its figures) with its own checks, then `lef-pins`; `signoff-release` and `signoff-eco1` run one level |
 | `make checks`, `reset-timing`, `scan-shift`, `xcheck`, `xcheck-netlist`, `clock-schedule-final`, `sram-hold-final` | the own checks one by one, on ECO 1's layout (`VARIANT=eco` for release 1.0's); each has a `-selftest` target or a bad input in `tests/cases/` |
