@@ -129,4 +129,65 @@ Detailed routing went from 76 violations to none in three passes, and the
 flow's final report read setup +0.390 ns (+0.142 before the round) and hold
 +0.024 ns. The frozen figures are now 1,088 cells added and 517 removed.
 
-Sign-off of the round's layout (``make signoff-eco1`` and a ``--record`` run beside it, at commit 9de2fed) was running at this commit.
+Sign-off of that layout, at commit 9de2fed, passed every check it reached
+(``frozen``, ``electrical``, ``crossings``, ``bench``, ``coverage``,
+``power``, ``macros``, ``routing``, ``ir`` and the constraint checks) and
+left the path open by less::
+
+    OPEN  slack        38 of 39 items passed, 596 s
+          fail setup/func/slow_1p08V_125C: -0.10754 ns (at least 0), u_rst_core.stage[1]$_DFF_PN0_/Q to u_port1.u_core_gate.u_cell/GATE
+
+The buffer had been placed among the new loads, so the root driver now
+drove the long wire to it (96.7 fF, 0.740 ns, against 20 fF and 0.324 ns in
+release-1). From commit 736c3fe the round places its buffer beside the
+release driver. That run was cut short when the disk filled up, which also
+stopped the scan shift simulation of the ECO layout with ``no space left on
+device``; build copies were removed and the round ran again.
+
+Second round (commit 736c3fe)
+-----------------------------
+
+The same three nets got their buffers, now beside their drivers. Detailed
+routing ended with no violation, and the flow's final report read setup
++0.515 ns and hold +0.024 ns. ``signoff run signoff/vcb_eco1.toml --only
+slack,corners,parasitics,electrical,frozen,goals,placement,routing,antenna,clocks,grid,ir``
+on it::
+
+    PASS  frozen       7 of 7 items passed, 273 s
+    PASS  electrical   19 of 19 items passed, 338 s
+    FAIL  slack        39 of 40 items passed, 340 s
+          fail pending/*: nothing fails under the pending row vcb_eco1:slack: remove the row
+
+Nothing misses any more: the reset path to port 1's clock gate has +0.498
+ns (release-1: +0.616), and the only item that failed is the pending row
+that no longer had a miss under it, which this commit removes. The worst
+slacks of that run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - release-1
+     - eco1-1, second round
+   * - setup, func, slow
+     - +0.243 ns (``u_bank1.mem_din_q[71]``)
+     - +0.197 ns (the same endpoint, from ``u_reader.bank_req[1]``)
+   * - hold, func, fast
+     - +0.052 ns
+     - +0.030 ns (``u_reader.flight_bank[1]``, scan input)
+   * - hold, shift, fast
+     - +0.022 ns (``u_dlout.u_fifo.u_rd_gray_sync.meta[4]``)
+     - +0.019 ns (the same endpoint)
+   * - cells added / removed / moved / resized
+     - 16 / 0 / 0 / 0
+     - 1,088 / 517 / 0 / 0 (ECO's count)
+
+The release paths through ``u_reader.bank_req`` lost 46 ps because the
+request register now also feeds the reader's queue. ``gatesim`` (24 runs
+on the resynthesized and the final netlist) and ``rtl`` passed on this
+layout in a second ``--only`` run; its ``equiv`` was still running at this
+commit. The own checks of this layout passed as far as they had run at
+this commit (the scan shift simulation through all eight chains with the
+61 new flops); the rest, ``drc``, ``lvs``, ``power``, ``ir`` on the final
+layout, ``--record`` and ``--release`` have not run, and stand in
+``signoff/pending`` as one row.

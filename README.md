@@ -150,37 +150,37 @@ cells highlighted, without the wiring: the new read-data cones beside the
 AXI read registers in the south-west, the error log north-east of them and
 the frame reader's queue towards the centre.
 
-Release 1.1 is **not signed off** yet. Run eco1-1 (`runs/eco1-1.rst`)
-built the ECO with `make eco1` in 80 minutes on release-1's database:
-1,085 cells added (896 copied cone gates, 61 flops, 48 ties, 26 fanout and
-28 repair buffers, 26 antenna diodes), 517 gates swept, no release cell
-moved or resized, no new clock leaf buffer, 1,980 nets routed again, and
-detailed routing and antennas clean. `signoff run signoff/vcb_eco1.toml`
-on that layout, at commit 67fb718, passed `frozen` (the new flops and swept
-gates as its only exceptions), `electrical`, `crossings`, `placement`,
-`bench`, `coverage`, `gatesim`, `rtl`, `lvs`, `mutants`, `power`, `ir` and
-the constraint checks, and failed `slack` at one endpoint: setup in `func`
-at slow was -0.359 ns from the core reset synchronizer to port 1's clock
-gate, where release 1.0 has +0.616 ns. The ECO had put the reset pins of
-seven new flops on the reset tree's root net, which a single nand2_1
-drives, so the whole tree arrived 0.97 ns later. A scripted round on the
-routed layout (`eco1_round`, commit 9de2fed) now gives such new loads a
-buffer of their own: three buffers, six nets routed again, and the flow's
-final report reads setup +0.390 ns. Sign-off of that layout was running at
-this commit, so the miss stays in `signoff/pending`, and `--release` has
-not run.
+Release 1.1 is **not signed off** yet, and it is not declared. Run eco1-1
+(`runs/eco1-1.rst`) built the ECO with `make eco1` on release-1's
+database: 1,088 cells added (896 copied cone gates, 61 flops, 48 ties, 26
+fanout and 28 repair buffers, 3 round buffers, 26 antenna diodes), 517
+gates swept, no release cell moved or resized, no new clock leaf buffer,
+and detailed routing and antennas clean. The first sign-off run found one
+setup miss of -0.359 ns: the ECO had put seven new flops' reset pins on the
+reset tree's root net, which a nand2_1 drives. A scripted round on the
+routed layout (`eco1_round`) now gives new loads on release nets short of
+slack a buffer beside the driver. On the final layout (commit 736c3fe)
+`slack`, `corners`, `parasitics`, `electrical`, `frozen`, `placement`,
+`antenna`, `grid`, `clocks`, `gatesim` and `rtl` pass: setup +0.197 ns
+(func, slow), hold +0.030 ns func and +0.019 ns shift at fast. A whole
+sign-off run of that layout (with `drc`, `lvs`, `power`, `equiv` and the
+record), `--record` and `--release` have not run; they stand in
+`signoff/pending`, and are the next work.
 
 | target (release 1.1) | specification | measured | run |
 |---|---|---|---|
-| cells added (frozen figure) | 1,650 at most | 1,088 (ECO's count, with the round) | eco1-1 |
+| cells added (frozen figure) | 1,650 at most | 1,088 (ECO's count) | eco1-1 |
 | cells removed | 600 at most | 517 | eco1-1 |
-| release cells moved or resized | 0 | 0 | eco1-1 |
+| release cells moved or resized | 0 | 0 (sign-off `frozen` passes) | eco1-1 |
 | nets rerouted | 6,500 at most | 1,980 touched by the ECO; sign-off's figure not yet read | eco1-1 |
 | new clock leaf buffers | only where no leaf has room | none | eco1-1 |
 | global-route overflow | 0 | 0 | eco1-1 |
-| detailed-route and antenna violations | 0 | 0 (one round of antenna repair, 26 diodes) | eco1-1 |
-| setup slack, func, slow (sign-off) | 0 or better | **-0.359 ns** before the round, one endpoint (open); +0.390 ns in the flow's report after it | eco1-1 |
-| `frozen`, `electrical`, `crossings`, `bench`, `coverage`, `gatesim`, `rtl`, `lvs`, `mutants`, `power`, `ir` (sign-off) | pass | pass, before the round | eco1-1 |
+| detailed-route and antenna violations | 0 | 0 | eco1-1 |
+| setup slack, func, slow (sign-off) | 0 or better | +0.197 ns (release-1 +0.243) | eco1-1, commit 736c3fe |
+| hold slack, fast (sign-off) | 0 or better | +0.030 ns func, +0.019 ns shift | eco1-1, commit 736c3fe |
+| `frozen`, `electrical`, `gatesim`, `rtl` (sign-off) | pass | pass | eco1-1, commit 736c3fe |
+| DRC, LVS, power, IR, `equiv` on the final layout | clean | not run on it (DRC not finished, LVS, power and IR passed before the round) | eco1-1 |
+| scan shift through every chain, new chain order | pass | pass (8 chains, 61 new flops) | eco1-1, commit 736c3fe |
 | error-log tests on their bad inputs | each bug caught | 8 of 8 | `make eco1-bench-selftest`, commit cb7a497 |
 | queue proof | proved, bad input fails | proved; bad input fails at step 5 | `make eco1-queue` |
 | mutants on the patched copy | survivors only where proved or argued | the two release survivors, none in new logic | CI, commit 8efb562 |
@@ -221,10 +221,11 @@ and rumur for the protocol models. The IHP SG13G2 kit is read from `$PDK_ROOT`.
 `build/` holds every result and is not committed.
 
 CI (`.ci/run` in a fresh clone with an empty HOME) passed on commit
-8efb562 in 24 minutes on four threads, beside the release level's sign-off
-run and the ECO's routing, with the flow group and the function group side
-by side (release 1.0's mutants and coverage left out, since its RTL and
-bench are frozen, and ECO 1's level added). Earlier it took 29 minutes on
-c1d6596 and 094ab5a, when everything ran in sequence. A run on 1865018 was
-stopped: under `make -j 2` the job server held back sby's tasks, and
-8efb562 starts the two groups as background shells instead.
+736c3fe in 20 minutes on four threads, beside the ECO round and the
+sign-off runs, with the flow group and the function group side by side
+(release 1.0's mutants and coverage left out, since its RTL and bench are
+frozen, and ECO 1's level added), and on 8efb562 in 24 minutes. Earlier it
+took 29 minutes on c1d6596 and 094ab5a, when everything ran in sequence. A
+run on 1865018 was stopped: under `make -j 2` the job server held back
+sby's tasks, and 8efb562 starts the two groups as background shells
+instead. A run on c2f56c2 died when the disk filled up.
