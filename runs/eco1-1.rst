@@ -158,7 +158,13 @@ on it::
     FAIL  slack        39 of 40 items passed, 340 s
           fail pending/*: nothing fails under the pending row vcb_eco1:slack: remove the row
 
-Nothing misses any more: the reset path to port 1's clock gate has +0.498
+The rest of that run passed too: ``routing``, ``ir`` (0.13%), and seven of
+the eight goals, among them the frozen figures (1,062 cells added without
+the antenna diodes, 517 removed, none moved or resized, 3,125 nets
+rerouted against the goal of 6,500). The eighth, ``dl_word_rate``, had no
+bench figures in a run without ``bench``, and ended as an error there;
+``bench`` passed on this layout's level in a third ``--only`` run. Nothing
+misses any more: the reset path to port 1's clock gate has +0.498
 ns (release-1: +0.616), and the only item that failed is the pending row
 that no longer had a miss under it, which this commit removes. The worst
 slacks of that run:

@@ -161,7 +161,8 @@ reset tree's root net, which a nand2_1 drives. A scripted round on the
 routed layout (`eco1_round`) now gives new loads on release nets short of
 slack a buffer beside the driver. On the final layout (commit 736c3fe)
 `slack`, `corners`, `parasitics`, `electrical`, `frozen`, `placement`,
-`antenna`, `grid`, `clocks`, `gatesim` and `rtl` pass: setup +0.197 ns
+`antenna`, `grid`, `clocks`, `routing`, `ir`, the goals on the frozen
+figures, `gatesim`, `rtl`, `bench` and `crossings` pass: setup +0.197 ns
 (func, slow), hold +0.030 ns func and +0.019 ns shift at fast. A whole
 sign-off run of that layout (with `drc`, `lvs`, `power`, `equiv` and the
 record), `--record` and `--release` have not run; they stand in
@@ -169,17 +170,18 @@ record), `--record` and `--release` have not run; they stand in
 
 | target (release 1.1) | specification | measured | run |
 |---|---|---|---|
-| cells added (frozen figure) | 1,650 at most | 1,088 (ECO's count) | eco1-1 |
+| cells added (sign-off `frozen` figure) | 1,650 at most | 1,062 (1,088 with the antenna diodes) | eco1-1, commit 736c3fe |
 | cells removed | 600 at most | 517 | eco1-1 |
 | release cells moved or resized | 0 | 0 (sign-off `frozen` passes) | eco1-1 |
-| nets rerouted | 6,500 at most | 1,980 touched by the ECO; sign-off's figure not yet read | eco1-1 |
+| nets rerouted (sign-off figure) | 6,500 at most | 3,125 (1,980 touched by the ECO) | eco1-1, commit 736c3fe |
 | new clock leaf buffers | only where no leaf has room | none | eco1-1 |
 | global-route overflow | 0 | 0 | eco1-1 |
 | detailed-route and antenna violations | 0 | 0 | eco1-1 |
 | setup slack, func, slow (sign-off) | 0 or better | +0.197 ns (release-1 +0.243) | eco1-1, commit 736c3fe |
 | hold slack, fast (sign-off) | 0 or better | +0.030 ns func, +0.019 ns shift | eco1-1, commit 736c3fe |
 | `frozen`, `electrical`, `gatesim`, `rtl` (sign-off) | pass | pass | eco1-1, commit 736c3fe |
-| DRC, LVS, power, IR, `equiv` on the final layout | clean | not run on it (DRC not finished, LVS, power and IR passed before the round) | eco1-1 |
+| IR drop, routing (sign-off) | pass | pass, 0.13% | eco1-1, commit 736c3fe |
+| DRC, LVS, power, `equiv` on the final layout | clean | not finished at this commit (LVS and power passed before the round) | eco1-1 |
 | scan shift through every chain, new chain order | pass | pass (8 chains, 61 new flops) | eco1-1, commit 736c3fe |
 | error-log tests on their bad inputs | each bug caught | 8 of 8 | `make eco1-bench-selftest`, commit cb7a497 |
 | queue proof | proved, bad input fails | proved; bad input fails at step 5 | `make eco1-queue` |
