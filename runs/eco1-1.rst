@@ -191,8 +191,19 @@ slacks of that run:
 The release paths through ``u_reader.bank_req`` lost 46 ps because the
 request register now also feeds the reader's queue. ``gatesim`` (24 runs
 on the resynthesized and the final netlist) and ``rtl`` passed on this
-layout in a second ``--only`` run; its ``equiv`` was still running at this
-commit. The own checks of this layout passed as far as they had run at
+layout in a second ``--only`` run, whose ``equiv`` ended undecided::
+
+    ERROR equiv        5 of 6 items passed, 1359 s
+          error registers: 28 of 8020 registers' next states are undecided: u_bank0.mem_din_q[72], u_bank0.rdata[0], ...
+
+The 28 registers are bank decoder and encoder outputs whose logic the ECO
+did not touch. The layout keeps release 1.0's gates for them, and the
+resynthesized netlist, which ``equiv`` compares against, grouped their XOR
+trees differently. The ECO's patch step proved every endpoint outside the
+15 changed ones equal to the release netlist (159 of them by BDDs), and
+sign-off's ``rtl`` check of the final netlist against the patched RTL
+passes, but ``equiv`` itself is open in ``signoff/pending``. ``power``
+passed on this layout in the third run. The own checks of this layout passed as far as they had run at
 this commit (the scan shift simulation through all eight chains with the
 61 new flops); the rest, ``drc``, ``lvs``, ``power``, ``ir`` on the final
 layout, ``--record`` and ``--release`` have not run, and stand in

@@ -162,7 +162,9 @@ routed layout (`eco1_round`) now gives new loads on release nets short of
 slack a buffer beside the driver. On the final layout (commit 736c3fe)
 `slack`, `corners`, `parasitics`, `electrical`, `frozen`, `placement`,
 `antenna`, `grid`, `clocks`, `routing`, `ir`, the goals on the frozen
-figures, `gatesim`, `rtl`, `bench` and `crossings` pass: setup +0.197 ns
+figures, `gatesim`, `rtl`, `bench`, `crossings` and `power` pass, and
+`equiv` leaves 28 registers of the SEC-DED cones undecided, cones that the
+ECO did not touch but resynthesis regrouped: setup +0.197 ns
 (func, slow), hold +0.030 ns func and +0.019 ns shift at fast. A whole
 sign-off run of that layout (with `drc`, `lvs`, `power`, `equiv` and the
 record), `--record` and `--release` have not run; they stand in
@@ -181,7 +183,9 @@ record), `--record` and `--release` have not run; they stand in
 | hold slack, fast (sign-off) | 0 or better | +0.030 ns func, +0.019 ns shift | eco1-1, commit 736c3fe |
 | `frozen`, `electrical`, `gatesim`, `rtl` (sign-off) | pass | pass | eco1-1, commit 736c3fe |
 | IR drop, routing (sign-off) | pass | pass, 0.13% | eco1-1, commit 736c3fe |
-| DRC, LVS, power, `equiv` on the final layout | clean | not finished at this commit (LVS and power passed before the round) | eco1-1 |
+| `power` (sign-off) | pass | pass | eco1-1, commit 736c3fe |
+| `equiv`, final netlist against the resynthesized one | every register decided | **28 of 8,020 undecided** (SEC-DED cones the ECO did not touch; open) | eco1-1, commit 736c3fe |
+| DRC, LVS on the final layout | clean | not finished at this commit (LVS passed before the round) | eco1-1 |
 | scan shift through every chain, new chain order | pass | pass (8 chains, 61 new flops) | eco1-1, commit 736c3fe |
 | error-log tests on their bad inputs | each bug caught | 8 of 8 | `make eco1-bench-selftest`, commit cb7a497 |
 | queue proof | proved, bad input fails | proved; bad input fails at step 5 | `make eco1-queue` |
