@@ -203,8 +203,15 @@ trees differently. The ECO's patch step proved every endpoint outside the
 15 changed ones equal to the release netlist (159 of them by BDDs), and
 sign-off's ``rtl`` check of the final netlist against the patched RTL
 passes, but ``equiv`` itself is open in ``signoff/pending``. ``power``
-passed on this layout in the third run. The own checks of this layout passed as far as they had run at
-this commit (the scan shift simulation through all eight chains with the
-61 new flops); the rest, ``drc``, ``lvs``, ``power``, ``ir`` on the final
-layout, ``--record`` and ``--release`` have not run, and stand in
-``signoff/pending`` as one row.
+passed on this layout in the third run. ``lvs`` passed on this layout in the third run; its ``drc`` had not
+finished at the last commit. Every own script passed on the final layout,
+run one by one in the same checkout at commit 736c3fe: the scan shift
+simulation through all eight chains (8,020 flops, the 61 new ones in
+chains 0 to 5), the checks (hold-buffer share, current density, TopMetal2,
+utilization, clock-pin slew in both modes), reset timing, the clock
+schedule (every SRAM clock pin within 150 ps of plan), SRAM hold, the
+four-state simulations of the patched RTL and of the final netlist, the
+queue proof, the hand-off views with their comparison against flat timing,
+and ``make lef-pins`` (536 pins equal to release 1.0's). A whole sign-off
+run of the final layout, ``--record`` and ``--release`` have not run; they
+stand in ``signoff/pending``.

@@ -165,10 +165,11 @@ slack a buffer beside the driver. On the final layout (commit 736c3fe)
 figures, `gatesim`, `rtl`, `bench`, `crossings` and `power` pass, and
 `equiv` leaves 28 registers of the SEC-DED cones undecided, cones that the
 ECO did not touch but resynthesis regrouped: setup +0.197 ns
-(func, slow), hold +0.030 ns func and +0.019 ns shift at fast. A whole
-sign-off run of that layout (with `drc`, `lvs`, `power`, `equiv` and the
-record), `--record` and `--release` have not run; they stand in
-`signoff/pending`, and are the next work.
+(func, slow), hold +0.030 ns func and +0.019 ns shift at fast. `lvs` and every own script pass on it too,
+the views and the pin comparison with release 1.0 included. Open, in
+`signoff/pending` and the next work: `equiv`, `drc` (not finished at this
+commit), one whole sign-off run of the final layout with its `--record`,
+`--release`, and one `make signoff` of both levels from an empty build.
 
 | target (release 1.1) | specification | measured | run |
 |---|---|---|---|
@@ -185,7 +186,10 @@ record), `--record` and `--release` have not run; they stand in
 | IR drop, routing (sign-off) | pass | pass, 0.13% | eco1-1, commit 736c3fe |
 | `power` (sign-off) | pass | pass | eco1-1, commit 736c3fe |
 | `equiv`, final netlist against the resynthesized one | every register decided | **28 of 8,020 undecided** (SEC-DED cones the ECO did not touch; open) | eco1-1, commit 736c3fe |
-| DRC, LVS on the final layout | clean | not finished at this commit (LVS passed before the round) | eco1-1 |
+| LVS on the final layout (sign-off) | clean | pass | eco1-1, commit 736c3fe |
+| DRC on the final layout (sign-off) | clean | not finished at this commit (it runs the kit's extra rules for over an hour) | eco1-1 |
+| own checks of the ECO layout: views against flat timing, clock schedule (SRAM pins within 150 ps of plan), SRAM hold, reset timing, hold-buffer share, current density, TopMetal2, utilization, clock-pin slew, four-state simulation of RTL and netlist, queue proof | pass | all pass | eco1-1, commit 736c3fe |
+| abstract's pins equal release 1.0's (`make lef-pins`) | equal | 536 of 536 | eco1-1, commit 736c3fe |
 | scan shift through every chain, new chain order | pass | pass (8 chains, 61 new flops) | eco1-1, commit 736c3fe |
 | error-log tests on their bad inputs | each bug caught | 8 of 8 | `make eco1-bench-selftest`, commit cb7a497 |
 | queue proof | proved, bad input fails | proved; bad input fails at step 5 | `make eco1-queue` |
