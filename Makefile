@@ -20,7 +20,7 @@ STAMPS = $(FLOW_WORK)/stamps
 	check-floorplan-selftest clock-schedule-selftest scan-shift scan-shift-selftest views views-selftest xcheck xcheck-selftest \
 	xcheck-netlist xcheck-netlist-selftest rid-reset reset-timing checks checks-selftest clock-schedule-final sram-hold-final clean-flow \
 	eco1-src eco1-model eco1-xcheck eco1-queue eco1-bench eco1-bench-selftest ci-flow ci-function lef-pins lef-pins-selftest \
-	eco1-frozen eco1-frozen-check eco1-frozen-selftest signoff-release signoff-eco1
+	eco1-frozen eco1-frozen-check eco1-frozen-selftest signoff-release signoff-eco1 eco1-equiv-open eco1-equiv-open-selftest
 
 all: finish
 
@@ -505,6 +505,28 @@ eco1-bench-selftest: eco1-src
 
 include flow/eco1/eco1.mk
 
+# Sign-off's equiv leaves undecided the next states of the SEC-DED registers
+# that signoff/vcb_eco1_undecided.txt lists: the layout keeps release 1.0's
+# XOR trees there, the resynthesized netlist groups them otherwise, and its
+# prover stops at a fixed conflict limit. This own proof (ABC fraiging, then
+# a BDD a cone) stands in for those registers only. eco1-equiv-open-selftest
+# gives it a layout netlist in which two of them trade D nets, which must fail.
+ECO1_EQUIV = VCB_EQUIV_SYNTH=$(ECO1_RESULTS)/1_2_yosys.v VCB_EQUIV_LIST=signoff/vcb_eco1_undecided.txt \
+	VCB_LIBERTY=$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+eco1-equiv-open: eco1
+	env $(ECO1_EQUIV) VCB_EQUIV_LAYOUT=$(ECO1_RESULTS)/6_final.v VCB_EQUIV_FOLDER=build/eco1/equiv_open \
+		tclsh scripts/eco1_equiv_open.tcl
+
+eco1-equiv-open-selftest: eco1
+	@mkdir -p build/eco1
+	VCB_EQUIV_LAYOUT=$(ECO1_RESULTS)/6_final.v VCB_SWAP="u_bank0.rdata[0] u_bank0.rdata[1]" \
+		VCB_OUTPUT=build/eco1/equiv_swap.v tclsh tests/cases/eco1_equiv_swap.tcl
+	@if env $(ECO1_EQUIV) VCB_EQUIV_LAYOUT=build/eco1/equiv_swap.v VCB_EQUIV_FOLDER=build/eco1/equiv_swap \
+		tclsh scripts/eco1_equiv_open.tcl > build/eco1/equiv_swap.log 2>&1; then \
+		echo "eco1_equiv_open passed two registers with swapped D nets"; exit 1; fi
+	@grep "^FAIL  u_bank0.rdata\[0\]: next state not proved equal" build/eco1/equiv_swap.log
+	@grep "^FAIL  u_bank0.rdata\[1\]: next state not proved equal" build/eco1/equiv_swap.log
+
 # A round on ECO 1's routed layout, as release 1.0's ECO rounds are: a
 # release net that the ECO gave new loads and left short of setup slack
 # hands those loads to a buffer of their own. Its input is the ECO stage's
@@ -568,7 +590,7 @@ signoff-eco1: eco1 eco1-frozen-check
 	@mkdir -p build/signoff
 	@status=0; \
 	signoff run signoff/vcb_eco1.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) > build/signoff/vcb_eco1.log 2>&1 & run=$$!; \
-	for check in $(OWN_CHECKS) eco1-xcheck eco1-queue; do $(MAKE) --no-print-directory VARIANT=eco1 $$check || status=1; done; \
+	for check in $(OWN_CHECKS) eco1-xcheck eco1-queue eco1-equiv-open; do $(MAKE) --no-print-directory VARIANT=eco1 $$check || status=1; done; \
 	wait $$run || status=1; \
 	tail -n 3 build/signoff/vcb_eco1.log; \
 	exit $$status

@@ -166,10 +166,22 @@ figures, `gatesim`, `rtl`, `bench`, `crossings` and `power` pass, and
 `equiv` leaves 28 registers of the SEC-DED cones undecided, cones that the
 ECO did not touch but resynthesis regrouped: setup +0.197 ns
 (func, slow), hold +0.030 ns func and +0.019 ns shift at fast. `lvs` and every own script pass on it too,
-the views and the pin comparison with release 1.0 included. Open, in
-`signoff/pending` and the next work: `equiv`, `drc` (not finished at this
-commit), one whole sign-off run of the final layout with its `--record`,
-`--release`, and one `make signoff` of both levels from an empty build.
+the views and the pin comparison with release 1.0 included.
+
+`equiv` stays open as a `tool:` row: the signoff command's prover stops at a
+fixed conflict limit (the same 28 registers at patience 4 and at 16, and no
+setting raises the limit), where the layout keeps release 1.0's XOR trees
+and the resynthesized netlist groups them otherwise. The project's own
+`make eco1-equiv-open` stands in for those 28 registers only: it proves
+their next states on the final netlist equal to the resynthesized netlist
+by ABC fraiging and then a BDD a cone (28 of 28 on the layout of commit
+736c3fe), and `make eco1-equiv-open-selftest` shows it fail when two of
+them trade D nets. With that row open, `vcb_eco1` can end in SIGNOFF OPEN
+at best, not SIGNOFF PASS, and `--release` cannot pass. Open, in
+`signoff/pending` and the next work: `equiv` (tool), `drc` (not finished at
+this commit), one whole sign-off run of the final layout with its
+`--record`, `--release`, and one `make signoff` of both levels from an
+empty build.
 
 | target (release 1.1) | specification | measured | run |
 |---|---|---|---|
@@ -185,7 +197,7 @@ commit), one whole sign-off run of the final layout with its `--record`,
 | `frozen`, `electrical`, `gatesim`, `rtl` (sign-off) | pass | pass | eco1-1, commit 736c3fe |
 | IR drop, routing (sign-off) | pass | pass, 0.13% | eco1-1, commit 736c3fe |
 | `power` (sign-off) | pass | pass | eco1-1, commit 736c3fe |
-| `equiv`, final netlist against the resynthesized one | every register decided | **28 of 8,020 undecided** (SEC-DED cones the ECO did not touch; open) | eco1-1, commit 736c3fe |
+| `equiv`, final netlist against the resynthesized one | every register decided | **28 of 8,020 undecided** (SEC-DED cones the ECO did not touch; open, `tool:` row); the own proof of those 28 passes | eco1-1, commit 736c3fe; `make eco1-equiv-open` |
 | LVS on the final layout (sign-off) | clean | pass | eco1-1, commit 736c3fe |
 | DRC on the final layout (sign-off) | clean | not finished at this commit (it runs the kit's extra rules for over an hour) | eco1-1 |
 | own checks of the ECO layout: views against flat timing, clock schedule (SRAM pins within 150 ps of plan), SRAM hold, reset timing, hold-buffer share, current density, TopMetal2, utilization, clock-pin slew, four-state simulation of RTL and netlist, queue proof | pass | all pass | eco1-1, commit 736c3fe |
@@ -218,6 +230,7 @@ and rumur for the protocol models. The IHP SG13G2 kit is read from `$PDK_ROOT`.
 | `make eco1-src`, `eco1-bench`, `eco1-model`, `eco1-xcheck` | ECO 1's patches applied to a copy in `build/eco1/src`, and its bench, model tests and four-state simulation there |
 | `make eco1-bench-selftest` | each directed test of the error log on a copy of the RTL patch with its case broken (eight bugs, about 40 CPU-minutes, outside CI) |
 | `make eco1-queue` | the proof of the frame reader's queue of reads in flight, with its bad input (SymbiYosys) |
+| `make eco1-equiv-open` | the own proof, standing in for sign-off's undecided `equiv` points, of the next states of the registers in `signoff/vcb_eco1_undecided.txt` on ECO 1's final netlist against the resynthesized one; `eco1-equiv-open-selftest` is its bad input |
 | `make model` | the Murphi protocol models (outside CI) |
 | `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `finish` | release 1.0's flow stages into `build/flow/` |
 | `make eco` | release 1.0's ECO rounds on the routed design; its final layout is `build/flow/results/ihp-sg13g2/vcb/eco/6_final.*` |
