@@ -215,3 +215,34 @@ queue proof, the hand-off views with their comparison against flat timing,
 and ``make lef-pins`` (536 pins equal to release 1.0's). A whole sign-off
 run of the final layout, ``--record`` and ``--release`` have not run; they
 stand in ``signoff/pending``.
+
+Whole sign-off run of the final layout (commit 2989c43)
+-------------------------------------------------------
+
+``signoff run signoff/vcb_eco1.toml --record -j 4`` at commit 2989c43, in
+the checkout that holds the final layout of commit 736c3fe (the ECO stages'
+hashes are unchanged between the two commits), took 110 minutes and ended::
+
+    OPEN  equiv        5 of 6 items passed, 2930 s
+    PASS  drc          3 of 3 items passed, 6597 s
+    PASS  goals        8 of 8 items passed, 0 s
+    N/A   record       17 figures were written to runs/signoff.csv, not compared
+    SIGNOFF OPEN vcb_eco1 (not signed off): 28 passed; open: equiv; not applicable: lock, rebuilt, levels, faults, record
+
+Every other check passed: design, size, structure, placement, crossings,
+grid, antenna, frozen, parasitics, electrical, slack, corners, bench,
+power, routing, constrained, exceptions, clocks, sdc, lvs, rtl, ir,
+coverage, macros, gatesim and mutants. ``lock`` had nothing to compare in
+that checkout, which lies outside the project's folder; ``signoff lock``
+and the lock check of ``make signoff`` compare it. ``equiv`` is open under
+its ``tool:`` row (the same 28 registers, also at ``patience`` = 16, whose
+run took 19 minutes); ``make eco1-equiv-open`` proves those 28 (28 of 28,
+40 s). An ``--only drc`` run before it passed as well (81 minutes), with
+the notes that the SRAMs are black boxes and that density was not checked.
+The figures of this run are those of the second round above: setup +0.197
+ns, hold +0.030 ns func and +0.019 ns shift at fast, 1,062 cells added, 517
+removed, none moved or resized, 3,125 nets rerouted, IR drop 0.13%, power
+83.2 mW, no DRC violation. Its 17 recorded figures are the ``vcb_eco1``
+rows of ``runs/signoff.csv``. ``--release`` runs every check and bars any
+open item, so it cannot pass while ``equiv`` is open; it was not run.
+

@@ -36,8 +36,9 @@ signoff/vcb.toml --record` on its final layout ended in **SIGNOFF PASS**,
 with every check passing in both modes (`func`, `shift`) at the slow and
 fast corners, and every own script in `make signoff` passed, the comparison
 of the timing models with flat timing included (largest difference 1.5 ps,
-where run rebuild-1 had 33.7 ps). `signoff/pending` is empty. The design is
-**signed off** at commit c7f3a21.
+where run rebuild-1 had 33.7 ps), with `signoff/pending` empty. The design is
+**signed off** at commit c7f3a21 (release 1.0). The rows that `signoff/pending`
+holds now are release 1.1's (below).
 
 Later commits add only the bench's `last_read` test, the formal proof of
 the `rid` survivor, documents and run records; no stage input of the flow
@@ -150,23 +151,25 @@ cells highlighted, without the wiring: the new read-data cones beside the
 AXI read registers in the south-west, the error log north-east of them and
 the frame reader's queue towards the centre.
 
-Release 1.1 is **not signed off** yet, and it is not declared. Run eco1-1
-(`runs/eco1-1.rst`) built the ECO with `make eco1` on release-1's
-database: 1,088 cells added (896 copied cone gates, 61 flops, 48 ties, 26
-fanout and 28 repair buffers, 3 round buffers, 26 antenna diodes), 517
-gates swept, no release cell moved or resized, no new clock leaf buffer,
-and detailed routing and antennas clean. The first sign-off run found one
-setup miss of -0.359 ns: the ECO had put seven new flops' reset pins on the
-reset tree's root net, which a nand2_1 drives. A scripted round on the
-routed layout (`eco1_round`) now gives new loads on release nets short of
-slack a buffer beside the driver. On the final layout (commit 736c3fe)
-`slack`, `corners`, `parasitics`, `electrical`, `frozen`, `placement`,
-`antenna`, `grid`, `clocks`, `routing`, `ir`, the goals on the frozen
-figures, `gatesim`, `rtl`, `bench`, `crossings` and `power` pass, and
-`equiv` leaves 28 registers of the SEC-DED cones undecided, cones that the
-ECO did not touch but resynthesis regrouped: setup +0.197 ns
-(func, slow), hold +0.030 ns func and +0.019 ns shift at fast. `lvs` and every own script pass on it too,
-the views and the pin comparison with release 1.0 included.
+Release 1.1 is **not signed off**: `signoff run signoff/vcb_eco1.toml`
+ends in SIGNOFF OPEN, with `equiv` open under a `tool:` row, and
+`--release` cannot pass while it is. Run eco1-1 (`runs/eco1-1.rst`) built
+the ECO with `make eco1` on release-1's database: 1,088 cells added (896
+copied cone gates, 61 flops, 48 ties, 26 fanout and 28 repair buffers, 3
+round buffers, 26 antenna diodes), 517 gates swept, no release cell moved or
+resized, no new clock leaf buffer, and detailed routing and antennas clean.
+The first sign-off run found one setup miss of -0.359 ns: the ECO had put
+seven new flops' reset pins on the reset tree's root net, which a nand2_1
+drives. A scripted round on the routed layout (`eco1_round`) now gives new
+loads on release nets short of slack a buffer beside the driver.
+
+On that final layout (the round of commit 736c3fe), one whole sign-off run
+at commit 2989c43 with `--record` passed 28 checks, `drc` and `lvs`
+among them, and left only `equiv` open: setup +0.197 ns (func, slow), hold
++0.030 ns func and +0.019 ns shift at fast, IR drop 0.13%, 83.2 mW. Its
+checkout lay outside the project's folder, so `lock` had nothing to compare
+there (N/A). Every own script passes on the same layout, the views and the
+pin comparison with release 1.0 included.
 
 `equiv` stays open as a `tool:` row: the signoff command's prover stops at a
 fixed conflict limit (the same 28 registers at patience 4 and at 16, and no
@@ -176,12 +179,10 @@ and the resynthesized netlist groups them otherwise. The project's own
 their next states on the final netlist equal to the resynthesized netlist
 by ABC fraiging and then a BDD a cone (28 of 28 on the layout of commit
 736c3fe), and `make eco1-equiv-open-selftest` shows it fail when two of
-them trade D nets. With that row open, `vcb_eco1` can end in SIGNOFF OPEN
-at best, not SIGNOFF PASS, and `--release` cannot pass. Open, in
-`signoff/pending` and the next work: `equiv` (tool), `drc` (not finished at
-this commit), one whole sign-off run of the final layout with its
-`--record`, `--release`, and one `make signoff` of both levels from an
-empty build.
+them trade D nets. Open, in `signoff/pending`: `equiv` (tool), `--release`
+(barred by it), and one `make signoff` of both levels from an empty build at
+one commit, which is running at commit 2989c43 and has not ended at this
+commit.
 
 | target (release 1.1) | specification | measured | run |
 |---|---|---|---|
@@ -197,9 +198,10 @@ empty build.
 | `frozen`, `electrical`, `gatesim`, `rtl` (sign-off) | pass | pass | eco1-1, commit 736c3fe |
 | IR drop, routing (sign-off) | pass | pass, 0.13% | eco1-1, commit 736c3fe |
 | `power` (sign-off) | pass | pass | eco1-1, commit 736c3fe |
-| `equiv`, final netlist against the resynthesized one | every register decided | **28 of 8,020 undecided** (SEC-DED cones the ECO did not touch; open, `tool:` row); the own proof of those 28 passes | eco1-1, commit 736c3fe; `make eco1-equiv-open` |
+| `equiv`, final netlist against the resynthesized one | every register decided | **28 of 8,020 undecided** (SEC-DED cones the ECO did not touch; open, `tool:` row); the own proof of those 28 passes | eco1-1, whole run at commit 2989c43; `make eco1-equiv-open` |
+| whole sign-off run of the final layout | SIGNOFF PASS | **SIGNOFF OPEN**: 28 passed, `equiv` open; `lock` N/A in that checkout | eco1-1, whole run at commit 2989c43 |
 | LVS on the final layout (sign-off) | clean | pass | eco1-1, commit 736c3fe |
-| DRC on the final layout (sign-off) | clean | not finished at this commit (it runs the kit's extra rules for over an hour) | eco1-1 |
+| DRC on the final layout (sign-off) | clean | pass, no violation (SRAMs as black boxes; density not checked, as the check notes) | eco1-1, whole run at commit 2989c43 |
 | own checks of the ECO layout: views against flat timing, clock schedule (SRAM pins within 150 ps of plan), SRAM hold, reset timing, hold-buffer share, current density, TopMetal2, utilization, clock-pin slew, four-state simulation of RTL and netlist, queue proof | pass | all pass | eco1-1, commit 736c3fe |
 | abstract's pins equal release 1.0's (`make lef-pins`) | equal | 536 of 536 | eco1-1, commit 736c3fe |
 | scan shift through every chain, new chain order | pass | pass (8 chains, 61 new flops) | eco1-1, commit 736c3fe |
@@ -244,11 +246,14 @@ and rumur for the protocol models. The IHP SG13G2 kit is read from `$PDK_ROOT`.
 `build/` holds every result and is not committed.
 
 CI (`.ci/run` in a fresh clone with an empty HOME) passed on commit
-736c3fe in 20 minutes on four threads, beside the ECO round and the
-sign-off runs, with the flow group and the function group side by side
-(release 1.0's mutants and coverage left out, since its RTL and bench are
-frozen, and ECO 1's level added), and on 8efb562 in 24 minutes. Earlier it
-took 29 minutes on c1d6596 and 094ab5a, when everything ran in sequence. A
-run on 1865018 was stopped: under `make -j 2` the job server held back
-sby's tasks, and 8efb562 starts the two groups as background shells
-instead. A run on c2f56c2 died when the disk filled up.
+2989c43 in 25 minutes (1,510 s) on four threads, beside a sign-off run and
+the build of `make signoff`, with the flow group and the function group side
+by side (release 1.0's mutants and coverage left out, since its RTL and bench
+are frozen, and ECO 1's level added). A first run on 2989c43 failed in the
+floorplan step because the steps of a run stopped before it still wrote into
+the same build folder; it was run again from an empty one. Earlier CI passed
+on 736c3fe in 20 minutes and on 8efb562 in 24, and took 29 minutes on
+c1d6596 and 094ab5a, when everything ran in sequence. A run on 1865018 was
+stopped: under `make -j 2` the job server held back sby's tasks, and 8efb562
+starts the two groups as background shells instead. A run on c2f56c2 died
+when the disk filled up.
