@@ -146,8 +146,9 @@ changed for the chip (nothing at the pins).
 
 ![Layout of vcb, run eco1-1](doc/layout_eco1.png)
 
-The picture shows ECO 1's final layout (run eco1-1) with its 1,059 new
-cells highlighted, without the wiring: the new read-data cones beside the
+The picture shows ECO 1's final layout (run eco1-1) with the 1,062 new
+cells of the ECO's list highlighted (its 26 antenna diodes are not in the
+list), without the wiring: the new read-data cones beside the
 AXI read registers in the south-west, the error log north-east of them and
 the frame reader's queue towards the centre.
 
