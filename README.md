@@ -182,8 +182,12 @@ by ABC fraiging and then a BDD a cone (28 of 28 on the layout of commit
 736c3fe), and `make eco1-equiv-open-selftest` shows it fail when two of
 them trade D nets. Open, in `signoff/pending`: `equiv` (tool), `--release`
 (barred by it), and one `make signoff` of both levels from an empty build at
-one commit, which is running at commit 2989c43 and has not ended at this
-commit.
+one commit. Run clean-1 (`runs/clean-1.rst`) made that at commit 2989c43:
+release 1.0 rebuilt byte for byte and ended in SIGNOFF PASS again (31
+checks, `lock` included), ECO 1's stages gave run eco1-1's final layout byte
+for byte, and the machine was shut down during the sign-off of
+`vcb_eco1`, before its verdict. Run clean-2 repeats it at commit dc45fb3
+and has not ended at this commit.
 
 | target (release 1.1) | specification | measured | run |
 |---|---|---|---|
