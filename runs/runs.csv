@@ -18,3 +18,5 @@ rebuild-2,2026-12-26,d83e763,6_final,0.243,0.000,0.022,0,0,1057625,63006
 eco1-1 (before the round),2026-12-26,67fb718,6_final,-0.359,-0.359,n/a,0,0,n/a,n/a
 eco1-1,2026-12-26,736c3fe,6_final,0.197,0.000,0.019,0,0,n/a,n/a
 clean-1,2026-12-26,2989c43,6_final,0.243,0.000,0.022,0,0,1057625,63006
+clean-2,2026-12-27,dc45fb3,6_final,0.243,0.000,0.022,0,0,1057625,63006
+clean-2 (ECO 1),2026-12-27,dc45fb3,6_final,0.197,0.000,0.019,0,0,1065437,63577

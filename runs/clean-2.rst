@@ -1,0 +1,107 @@
+clean-2: make signoff of both levels from an empty build
+========================================================
+
+``make signoff NUM_CORES=8 SIGNOFF_RECORD=--record`` at commit dc45fb3,
+in a fresh clone whose ``build/`` linked to an empty folder, with signoff
+1.6d. It started at 01:41 and ran beside CI only (``.ci/run`` at the same
+commit, four threads, for its first 17 minutes). It repeats run clean-1,
+which the machine's shutdown cut before ``vcb_eco1``'s verdict.
+
+Release 1.0's stages
+--------------------
+
+Synthesis took 1 minute, the floorplan 1, placement 16, the clock-tree
+stage 9, global routing 7, detailed routing 38, finishing 6 and the
+release's ECO 16; the stages ended at 03:15. Their stamps are the ones
+that run clean-1 recorded as equal to run release-1's::
+
+    synth.b07cf32ce5a3d0a6      floorplan.17e30f8c55b3b508
+    place_gp.8670f5980236af45   place.b2f22b06ba6d0c01
+    cts.d24affecce44e64a        grt.865214d5cf6b9217
+    route.6a5e37f59a08ac53      finish.5f0cc20da3c38708
+    eco.76e17a12bf275bba
+
+The earlier builds were lost with the machine, so the results were not
+compared byte for byte this time; ``record`` compares the sign-off figures
+with run release-1's (below).
+
+Sign-off of release 1.0
+-----------------------
+
+``signoff run signoff/vcb.toml`` ran from 03:15 to 04:09::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  equiv        6 of 6 items passed, 177 s
+    PASS  slack        39 of 39 items passed, 298 s
+    PASS  rtl          7 of 7 items passed, 1049 s
+    PASS  lvs          12 of 12 items passed, 1283 s
+    PASS  drc          3 of 3 items passed, 3258 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS vcb: 31 passed; not applicable: rebuilt, levels, faults
+
+Setup +0.243 ns, hold +0.022 ns (shift, fast), 5,214 excepted endpoints,
+82.705 mW: run release-1's figures. Every own script of the release layout
+passed beside it: the views and their comparison with flat timing (1,026
+arcs in each mode and corner, largest difference 1.5 ps slow and 0.9 ps
+fast), the clock schedule, SRAM hold, reset timing, the checks (hold-buffer
+share, current density, TopMetal2, utilization, clock-pin slew in both
+modes), the scan shift through all eight chains (994 to 996 flops each)
+and the four-state simulations.
+
+ECO 1's stages
+--------------
+
+The resynthesis of the patched RTL took 2 minutes, the ECO stage 29 and
+the round with its report and GDS 23; they ended at 04:09. Their stamps
+are runs eco1-1's and clean-1's (``eco1.9f8f70f6a9ecfae6``,
+``eco1_round.ce7ff4aea51b49f2``). ``eco1-frozen-check`` passed: the
+frozen configuration lists the 61 new flops and 517 swept cells of the
+ECO's change list.
+
+Sign-off of ECO 1
+-----------------
+
+``signoff run signoff/vcb_eco1.toml --record`` ran from 04:09 to 05:00::
+
+    PASS  lock         1 of 1 items passed, 0 s
+    PASS  slack        39 of 39 items passed, 332 s
+    PASS  frozen       7 of 7 items passed, 712 s
+    OPEN  equiv        5 of 6 items passed, 1135 s
+    PASS  lvs          12 of 12 items passed, 1293 s
+    PASS  rtl          7 of 7 items passed, 1503 s
+    PASS  gatesim      24 of 24 items passed, 1546 s
+    PASS  mutants      2 of 2 items passed, 2186 s
+    PASS  drc          3 of 3 items passed, 3042 s
+    PASS  goals        8 of 8 items passed, 0 s
+    N/A   record       17 figures were written to runs/signoff.csv, not compared
+    SIGNOFF OPEN vcb_eco1 (not signed off): 29 passed; open: equiv; not applicable: rebuilt, levels, faults, record
+
+The 17 figures it wrote equal the committed ``vcb_eco1`` rows of
+``runs/signoff.csv`` (from run eco1-1), so the file is unchanged. Setup
++0.197 ns (func, slow), hold +0.030 ns func and +0.019 ns shift at fast,
+IR drop 0.13%, 83.195 mW; frozen figures: 1,062 cells added, 517 removed,
+none moved or resized, 3,125 nets rerouted; DRC without violations (the
+SRAMs as black boxes, density not checked, as the check notes).
+
+``equiv`` leaves the same 28 registers undecided as under the earlier
+signoff version, and no others: its ``points.txt`` names exactly the
+registers of ``signoff/vcb_eco1_undecided.txt``. It stays open under its
+``tool:`` row. ``make eco1-equiv-open`` proved all 28 on this layout
+(28 cones equal by BDD after fraiging).
+
+Every own script of the ECO layout passed beside the run: the views and
+their comparison with flat timing (1,026 arcs in each mode and corner,
+largest difference 1.6 ps slow and 1.0 ps fast), the clock schedule (the
+twelve SRAM clock pins -25 to +82 ps of plan at slow and -57 to +11 ps at
+fast), SRAM hold, reset timing, the checks (hold-buffer share, current
+density, TopMetal2, utilization, clock-pin slew in both modes), the chain
+definition (8,020 scan flops on eight chains of 995 to 1,021 flops) and
+the scan shift through every chain, the four-state simulations of the
+patched RTL and the ECO netlist, and the queue proof with its bad input
+(the proof passes; the bad input fails as it must). ``make lef-pins``
+then found the 536 pins of the ECO's abstract equal to release 1.0's.
+``make signoff`` exited 0 at 05:00, after 3 hours and 19 minutes.
+
+Cell figures from the sign-off reports: release 1.0 63,006 placed cells
+of 1,057,625 um²; ECO 1 63,577 of 1,065,437 um² (the SRAMs' 896,688 um²
+not counted in either).

@@ -38,7 +38,9 @@ fast corners, and every own script in `make signoff` passed, the comparison
 of the timing models with flat timing included (largest difference 1.5 ps,
 where run rebuild-1 had 33.7 ps), with `signoff/pending` empty. The design is
 **signed off** at commit c7f3a21 (release 1.0). The rows that `signoff/pending`
-holds now are release 1.1's (below).
+holds now are release 1.1's (below). `make signoff` from an empty
+`build/` at commit dc45fb3 (run clean-2) signed release 1.0 off again with
+the same figures.
 
 Later commits add only the bench's `last_read` test, the formal proof of
 the `rid` survivor, documents and run records; no stage input of the flow
@@ -164,30 +166,32 @@ seven new flops' reset pins on the reset tree's root net, which a nand2_1
 drives. A scripted round on the routed layout (`eco1_round`) now gives new
 loads on release nets short of slack a buffer beside the driver.
 
-On that final layout (the round of commit 736c3fe), one whole sign-off run
-at commit 2989c43 with `--record` passed 28 checks, `drc` and `lvs`
-among them, and left only `equiv` open: setup +0.197 ns (func, slow), hold
-+0.030 ns func and +0.019 ns shift at fast, IR drop 0.13%, 83.2 mW. Its
-checkout lay outside the project's folder, so `lock` had nothing to compare
-there (N/A). Every own script passes on the same layout, the views and the
-pin comparison with release 1.0 included.
+One `make signoff` from a clean checkout of commit dc45fb3 with an empty
+`build/` on eight threads (run clean-2, `runs/clean-2.rst`, signoff 1.6d)
+built both levels and ran every check in 3 hours and 19 minutes. Release
+1.0 ended in **SIGNOFF PASS** again (31 checks, `lock` and `record`
+included, its figures run release-1's). ECO 1's stages gave the final
+layout of run eco1-1 (the same stage stamps), and `signoff run
+signoff/vcb_eco1.toml --record` on it passed 29 checks, `lock`, `drc` and
+`lvs` among them, and left only `equiv` open: **SIGNOFF OPEN**. Setup
++0.197 ns (func, slow), hold +0.030 ns func and +0.019 ns shift at fast, IR
+drop 0.13%, 83.2 mW; the figures that `--record` wrote equal the committed
+rows of `runs/signoff.csv`. Every own script passed on both layouts, the
+views and the pin comparison with release 1.0 included. Run clean-1 at
+commit 2989c43 had done the same up to the sign-off of `vcb_eco1`, when the
+machine was shut down.
 
 `equiv` stays open as a `tool:` row: the signoff command's prover stops at a
 fixed conflict limit (the same 28 registers at patience 4 and at 16, and no
 setting raises the limit), where the layout keeps release 1.0's XOR trees
-and the resynthesized netlist groups them otherwise. The project's own
-`make eco1-equiv-open` stands in for those 28 registers only: it proves
-their next states on the final netlist equal to the resynthesized netlist
-by ABC fraiging and then a BDD a cone (28 of 28 on the layout of commit
-736c3fe), and `make eco1-equiv-open-selftest` shows it fail when two of
-them trade D nets. Open, in `signoff/pending`: `equiv` (tool), `--release`
-(barred by it), and one `make signoff` of both levels from an empty build at
-one commit. Run clean-1 (`runs/clean-1.rst`) made that at commit 2989c43:
-release 1.0 rebuilt byte for byte and ended in SIGNOFF PASS again (31
-checks, `lock` included), ECO 1's stages gave run eco1-1's final layout byte
-for byte, and the machine was shut down during the sign-off of
-`vcb_eco1`, before its verdict. Run clean-2 repeats it at commit dc45fb3
-and has not ended at this commit.
+and the resynthesized netlist groups them otherwise. Tried again with
+signoff 1.6d in run clean-2, it left the same 28 registers undecided and no
+others. The project's own `make eco1-equiv-open` stands in for those 28
+registers only: it proves their next states on the final netlist equal to
+the resynthesized netlist by ABC fraiging and then a BDD a cone (28 of 28
+in run clean-2), and `make eco1-equiv-open-selftest` shows it fail when two
+of them trade D nets. Open, in `signoff/pending`: `equiv` (tool) and
+`--release` (barred by it).
 
 | target (release 1.1) | specification | measured | run |
 |---|---|---|---|
@@ -198,18 +202,18 @@ and has not ended at this commit.
 | new clock leaf buffers | only where no leaf has room | none | eco1-1 |
 | global-route overflow | 0 | 0 | eco1-1 |
 | detailed-route and antenna violations | 0 | 0 | eco1-1 |
-| setup slack, func, slow (sign-off) | 0 or better | +0.197 ns (release-1 +0.243) | eco1-1, commit 736c3fe |
-| hold slack, fast (sign-off) | 0 or better | +0.030 ns func, +0.019 ns shift | eco1-1, commit 736c3fe |
+| setup slack, func, slow (sign-off) | 0 or better | +0.197 ns (release-1 +0.243) | eco1-1, commit 736c3fe; clean-2, commit dc45fb3 |
+| hold slack, fast (sign-off) | 0 or better | +0.030 ns func, +0.019 ns shift | eco1-1, commit 736c3fe; clean-2, commit dc45fb3 |
 | `frozen`, `electrical`, `gatesim`, `rtl` (sign-off) | pass | pass | eco1-1, commit 736c3fe |
 | IR drop, routing (sign-off) | pass | pass, 0.13% | eco1-1, commit 736c3fe |
 | `power` (sign-off) | pass | pass | eco1-1, commit 736c3fe |
-| `equiv`, final netlist against the resynthesized one | every register decided | **28 of 8,020 undecided** (SEC-DED cones the ECO did not touch; open, `tool:` row); the own proof of those 28 passes | eco1-1, whole run at commit 2989c43; `make eco1-equiv-open` |
-| whole sign-off run of the final layout | SIGNOFF PASS | **SIGNOFF OPEN**: 28 passed, `equiv` open; `lock` N/A in that checkout | eco1-1, whole run at commit 2989c43 |
+| `equiv`, final netlist against the resynthesized one | every register decided | **28 of 8,020 undecided** (SEC-DED cones the ECO did not touch; open, `tool:` row); the own proof of those 28 passes | eco1-1, whole run at commit 2989c43; clean-2 at dc45fb3 (signoff 1.6d); `make eco1-equiv-open` |
+| whole sign-off run of the final layout | SIGNOFF PASS | **SIGNOFF OPEN**: 29 passed (`lock` included), `equiv` open | clean-2, `make signoff` from an empty build at commit dc45fb3 |
 | LVS on the final layout (sign-off) | clean | pass | eco1-1, commit 736c3fe |
-| DRC on the final layout (sign-off) | clean | pass, no violation (SRAMs as black boxes; density not checked, as the check notes) | eco1-1, whole run at commit 2989c43 |
-| own checks of the ECO layout: views against flat timing, clock schedule (SRAM pins within 150 ps of plan), SRAM hold, reset timing, hold-buffer share, current density, TopMetal2, utilization, clock-pin slew, four-state simulation of RTL and netlist, queue proof | pass | all pass | eco1-1, commit 736c3fe |
-| abstract's pins equal release 1.0's (`make lef-pins`) | equal | 536 of 536 | eco1-1, commit 736c3fe |
-| scan shift through every chain, new chain order | pass | pass (8 chains, 61 new flops) | eco1-1, commit 736c3fe |
+| DRC on the final layout (sign-off) | clean | pass, no violation (SRAMs as black boxes; density not checked, as the check notes) | eco1-1, whole run at commit 2989c43; clean-2, commit dc45fb3 |
+| own checks of the ECO layout: views against flat timing, clock schedule (SRAM pins within 150 ps of plan), SRAM hold, reset timing, hold-buffer share, current density, TopMetal2, utilization, clock-pin slew, four-state simulation of RTL and netlist, queue proof | pass | all pass (views within 1.6 ps of flat timing; SRAM clock pins -25 to +82 ps slow, -57 to +11 ps fast) | eco1-1, commit 736c3fe; clean-2, commit dc45fb3 |
+| abstract's pins equal release 1.0's (`make lef-pins`) | equal | 536 of 536 | eco1-1, commit 736c3fe; clean-2, commit dc45fb3 |
+| scan shift through every chain, new chain order | pass | pass (8 chains, 8,020 flops, 61 new) | eco1-1, commit 736c3fe; clean-2, commit dc45fb3 |
 | error-log tests on their bad inputs | each bug caught | 8 of 8 | `make eco1-bench-selftest`, commit cb7a497 |
 | queue proof | proved, bad input fails | proved; bad input fails at step 5 | `make eco1-queue` |
 | mutants on the patched copy | survivors only where proved or argued | the two release survivors, none in new logic | CI, commit 8efb562 |
@@ -218,7 +222,9 @@ Release 1.0's level still signs off on the same build: run rebuild-2
 rebuilt its stages from an empty `build/` at commit d83e763 (byte for byte
 release-1's database), and `make signoff-release` at commit 1865018 ended
 in SIGNOFF PASS with every own script passing and `record` within release-1's
-figures.
+figures. Runs clean-1 (commit 2989c43) and clean-2 (commit dc45fb3) built it
+again inside one `make signoff` from an empty `build/`, and both ended in
+SIGNOFF PASS with `record` passing.
 
 ## Tools
 
@@ -251,10 +257,11 @@ and rumur for the protocol models. The IHP SG13G2 kit is read from `$PDK_ROOT`.
 `build/` holds every result and is not committed.
 
 CI (`.ci/run` in a fresh clone with an empty HOME) passed on commit
-2989c43 in 25 minutes (1,510 s) on four threads, beside a sign-off run and
-the build of `make signoff`, with the flow group and the function group side
+dc45fb3 in 17 minutes (1,015 s) on four threads, beside the first hour of
+run clean-2's build on eight, with the flow group and the function group side
 by side (release 1.0's mutants and coverage left out, since its RTL and bench
-are frozen, and ECO 1's level added). A first run on 2989c43 failed in the
+are frozen, and ECO 1's level added). It passed on 2989c43 in 25 minutes
+(1,510 s) beside a sign-off run and a build. A first run on 2989c43 failed in the
 floorplan step because the steps of a run stopped before it still wrote into
 the same build folder; it was run again from an empty one. Earlier CI passed
 on 736c3fe in 20 minutes and on 8efb562 in 24, and took 29 minutes on
