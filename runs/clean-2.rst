@@ -105,3 +105,23 @@ then found the 536 pins of the ECO's abstract equal to release 1.0's.
 Cell figures from the sign-off reports: release 1.0 63,006 placed cells
 of 1,057,625 um²; ECO 1 63,577 of 1,065,437 um² (the SRAMs' 896,688 um²
 not counted in either).
+
+Release run of ECO 1
+--------------------
+
+After the ``--record`` run, ``signoff run signoff/vcb_eco1.toml --release
+-j 6 --out build/signoff/vcb_eco1_release`` ran on the same build from
+05:01 to 05:26, beside CI::
+
+    PASS  lvs          12 of 12 items passed, 1177 s
+    PASS  drc          3 of 3 items passed, 1363 s
+    PASS  goals        8 of 8 items passed, 0 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF FAIL vcb_eco1 (not signed off): 30 passed; failed: equiv; not applicable: rebuilt, levels, faults
+
+``equiv`` fails there on the same 28 registers, because a release bars
+every open item, its ``tool:`` row included. ``record`` finds every figure
+within the ones that ``--record`` wrote. Its ``drc`` notes that the kit's
+extra rules were not run (590 rules, where the ``--record`` run's
+``drc`` ran 862), that the SRAMs are black boxes and that density was not
+checked.

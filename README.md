@@ -191,7 +191,10 @@ registers only: it proves their next states on the final netlist equal to
 the resynthesized netlist by ABC fraiging and then a BDD a cone (28 of 28
 in run clean-2), and `make eco1-equiv-open-selftest` shows it fail when two
 of them trade D nets. Open, in `signoff/pending`: `equiv` (tool) and
-`--release` (barred by it).
+`--release`: run on clean-2's build after its `--record`, `signoff run
+signoff/vcb_eco1.toml --release` ended in SIGNOFF FAIL, with 30 checks
+passing (`record` within the recorded figures) and `equiv` failed, since
+the release bars every open item.
 
 | target (release 1.1) | specification | measured | run |
 |---|---|---|---|
@@ -209,6 +212,7 @@ of them trade D nets. Open, in `signoff/pending`: `equiv` (tool) and
 | `power` (sign-off) | pass | pass | eco1-1, commit 736c3fe |
 | `equiv`, final netlist against the resynthesized one | every register decided | **28 of 8,020 undecided** (SEC-DED cones the ECO did not touch; open, `tool:` row); the own proof of those 28 passes | eco1-1, whole run at commit 2989c43; clean-2 at dc45fb3 (signoff 1.6d); `make eco1-equiv-open` |
 | whole sign-off run of the final layout | SIGNOFF PASS | **SIGNOFF OPEN**: 29 passed (`lock` included), `equiv` open | clean-2, `make signoff` from an empty build at commit dc45fb3 |
+| `signoff run signoff/vcb_eco1.toml --release` | SIGNOFF PASS | **SIGNOFF FAIL**: 30 passed, `equiv` failed (its `tool:` row is barred in a release) | clean-2's build, commit dc45fb3 |
 | LVS on the final layout (sign-off) | clean | pass | eco1-1, commit 736c3fe |
 | DRC on the final layout (sign-off) | clean | pass, no violation (SRAMs as black boxes; density not checked, as the check notes) | eco1-1, whole run at commit 2989c43; clean-2, commit dc45fb3 |
 | own checks of the ECO layout: views against flat timing, clock schedule (SRAM pins within 150 ps of plan), SRAM hold, reset timing, hold-buffer share, current density, TopMetal2, utilization, clock-pin slew, four-state simulation of RTL and netlist, queue proof | pass | all pass (views within 1.6 ps of flat timing; SRAM clock pins -25 to +82 ps slow, -57 to +11 ps fast) | eco1-1, commit 736c3fe; clean-2, commit dc45fb3 |
@@ -257,8 +261,9 @@ and rumur for the protocol models. The IHP SG13G2 kit is read from `$PDK_ROOT`.
 `build/` holds every result and is not committed.
 
 CI (`.ci/run` in a fresh clone with an empty HOME) passed on commit
-dc45fb3 in 17 minutes (1,015 s) on four threads, beside the first hour of
-run clean-2's build on eight, with the flow group and the function group side
+d4874bd in 20 minutes (1,186 s) on four threads, beside a `--release` run,
+and on dc45fb3 in 17 minutes (1,015 s) beside the first hour of run
+clean-2's build on eight threads, with the flow group and the function group side
 by side (release 1.0's mutants and coverage left out, since its RTL and bench
 are frozen, and ECO 1's level added). It passed on 2989c43 in 25 minutes
 (1,510 s) beside a sign-off run and a build. A first run on 2989c43 failed in the
