@@ -374,7 +374,8 @@ Sign-off's ``equiv`` compares the final netlist of the ECO layout with the
 resynthesized netlist. It leaves the next states of 28 registers undecided
 (``u_bank0.rdata`` bits and ``mem_din_q`` bits of banks 0, 2 and 3), at
 patience 4 and at 16 alike, since its prover stops at a fixed conflict
-limit. Those cones are SEC-DED decoders and encoders that the ECO did not
+limit; signoff 1.6d, in run clean-2, left the same 28 and no others. Those
+cones are SEC-DED decoders and encoders that the ECO did not
 touch: the layout keeps release 1.0's XOR trees and resynthesis grouped
 them otherwise. ``make eco1-equiv-open`` stands in for these 28 registers
 only, listed in ``signoff/vcb_eco1_undecided.txt`` as that run's
@@ -382,10 +383,11 @@ only, listed in ``signoff/vcb_eco1_undecided.txt`` as that run's
 in the final netlist (``6_final.v``) and in the resynthesized one over
 shared registers, ports and SRAM outputs, fraigs it in ABC and collapses
 each output still open to a BDD, with the procedures that the ECO's patch
-step uses. On the layout of commit 736c3fe it proved 28 of 28 (40 s). Its
-bad input, ``make eco1-equiv-open-selftest``, swaps the D nets of
-``u_bank0.rdata[0]`` and ``u_bank0.rdata[1]`` in a copy of the netlist, and
-both fail. It compares functional mode only (the scan flops' D pins), reads
+step uses. On the layout of commit 736c3fe it proved 28 of 28 (40 s), and
+again on run clean-2's rebuild of that layout. Its bad input, ``make
+eco1-equiv-open-selftest``, swaps the D nets of ``u_bank0.rdata[0]`` and
+``u_bank0.rdata[1]`` in a copy of the netlist, and both fail (on both
+builds). It compares functional mode only (the scan flops' D pins), reads
 the netlist that the flow writes from the final database rather than the
 database itself, and judges no other register, which sign-off's ``equiv``
 proves.
