@@ -125,3 +125,13 @@ within the ones that ``--record`` wrote. Its ``drc`` notes that the kit's
 extra rules were not run (590 rules, where the ``--record`` run's
 ``drc`` ran 862), that the SRAMs are black boxes and that density was not
 checked.
+
+Pictures
+--------
+
+``make layout-image VARIANT=eco`` and ``make layout-image VARIANT=eco1``
+on this build wrote ``doc/layout.png`` and ``doc/layout_eco1.png`` equal,
+byte for byte, to the committed pictures of runs release-1 and eco1-1
+(the second with the 1,062 cells of the ECO's list highlighted). After
+the run, ``make eco1-equiv-open-selftest`` on this build failed both
+swapped registers, as it must.
