@@ -154,9 +154,11 @@ list), without the wiring: the new read-data cones beside the
 AXI read registers in the south-west, the error log north-east of them and
 the frame reader's queue towards the centre.
 
-Release 1.1 is **not signed off**: `signoff run signoff/vcb_eco1.toml`
-ends in SIGNOFF OPEN, with `equiv` open under a `tool:` row, and
-`--release` cannot pass while it is. Run eco1-1 (`runs/eco1-1.rst`) built
+Release 1.1 is declared at commit dc45fb3 (run clean-2's commit): its
+hand-off is the final layout that `make eco1` builds there and the views
+that `make views` writes from it. It is **not signed off**: `signoff run
+signoff/vcb_eco1.toml` ends in SIGNOFF OPEN, with `equiv` open under a
+`tool:` row, and `--release` cannot pass while it is. Run eco1-1 (`runs/eco1-1.rst`) built
 the ECO with `make eco1` on release-1's database: 1,088 cells added (896
 copied cone gates, 61 flops, 48 ties, 26 fanout and 28 repair buffers, 3
 round buffers, 26 antenna diodes), 517 gates swept, no release cell moved or
