@@ -263,8 +263,8 @@ and rumur for the protocol models. The IHP SG13G2 kit is read from `$PDK_ROOT`.
 `build/` holds every result and is not committed.
 
 CI (`.ci/run` in a fresh clone with an empty HOME) passed on commit
-d4874bd in 20 minutes (1,186 s) on four threads, beside a `--release` run,
-and on dc45fb3 in 17 minutes (1,015 s) beside the first hour of run
+5a5aec4 in 19 minutes (1,143 s) on four threads, alone, on d4874bd in 20
+minutes (1,186 s) beside a `--release` run, and on dc45fb3 in 17 minutes (1,015 s) beside the first hour of run
 clean-2's build on eight threads, with the flow group and the function group side
 by side (release 1.0's mutants and coverage left out, since its RTL and bench
 are frozen, and ECO 1's level added). It passed on 2989c43 in 25 minutes
