@@ -224,6 +224,17 @@ the release bars every open item.
 | queue proof | proved, bad input fails | proved; bad input fails at step 5 | `make eco1-queue` |
 | mutants on the patched copy | survivors only where proved or argued | the two release survivors, none in new logic | CI, commit 8efb562 |
 
+Listed for release 1.1, though no check fails: hold in shift mode at fast
+is +0.019 ns on the ECO layout, at the downlink FIFO's read-pointer
+synchronizer, as in release 1.0 (+0.022 ns there); the error-log tests find
+their cycles through fixed latencies, and `log_abort` catches a queue fault
+in its trials with one read in flight only, since a bug that mishandles
+both discarded reads of an abort with two in flight falls back into step
+by itself (the verification page's known gaps); the own stand-in for `equiv` judges only
+the 28 listed registers, in functional mode, from the netlist that the flow
+writes rather than the database; sign-off's DRC reads the SRAMs as black
+boxes and did not check density.
+
 Release 1.0's level still signs off on the same build: run rebuild-2
 rebuilt its stages from an empty `build/` at commit d83e763 (byte for byte
 release-1's database), and `make signoff-release` at commit 1865018 ended
