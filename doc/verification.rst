@@ -374,7 +374,8 @@ Sign-off's ``equiv`` compares the final netlist of the ECO layout with the
 resynthesized netlist. It leaves the next states of 28 registers undecided
 (``u_bank0.rdata`` bits and ``mem_din_q`` bits of banks 0, 2 and 3), at
 patience 4 and at 16 alike, since its prover stops at a fixed conflict
-limit; signoff 1.6d, in run clean-2, left the same 28 and no others. Those
+limit; signoff 1.6d, in run clean-2 and once more on that run's build
+(``--only equiv``), left the same 28 and no others. Those
 cones are SEC-DED decoders and encoders that the ECO did not
 touch: the layout keeps release 1.0's XOR trees and resynthesis grouped
 them otherwise. ``make eco1-equiv-open`` stands in for these 28 registers

@@ -135,3 +135,19 @@ byte for byte, to the committed pictures of runs release-1 and eco1-1
 (the second with the 1,062 cells of the ECO's list highlighted). After
 the run, ``make eco1-equiv-open-selftest`` on this build failed both
 swapped registers, as it must.
+
+equiv tried again
+-----------------
+
+Later, on the same build and with the same signoff 1.6d as installed
+afresh on the machine, ``signoff run signoff/vcb_eco1.toml --only equiv
+--out build/signoff/vcb_eco1_equiv_retry3`` ran for 15 minutes (895 s in
+the check)::
+
+    OPEN  equiv        5 of 6 items passed, 895 s
+            error registers: 28 of 8020 registers' next states are undecided: u_bank0.mem_din_q[72], u_bank0.rdata[0], u_bank0.rdata[10], u_bank0.rdata[11], u_bank0.rdata[12] and 23 more
+
+Its ``points.txt`` equals the whole run's line for line, and so
+``signoff/vcb_eco1_undecided.txt``: the same 28 registers and no others.
+The prover's command line in ``abc.log.cmd`` is unchanged (``&fraig -x -C
+50000; &sat -a -z -C 50000``). The ``tool:`` row stays.

@@ -187,8 +187,9 @@ machine was shut down.
 fixed conflict limit (the same 28 registers at patience 4 and at 16, and no
 setting raises the limit), where the layout keeps release 1.0's XOR trees
 and the resynthesized netlist groups them otherwise. Tried again with
-signoff 1.6d in run clean-2, it left the same 28 registers undecided and no
-others. The project's own `make eco1-equiv-open` stands in for those 28
+signoff 1.6d in run clean-2, and once more on that run's build
+(`--only equiv`, `runs/clean-2.rst`), it left the same 28 registers
+undecided and no others. The project's own `make eco1-equiv-open` stands in for those 28
 registers only: it proves their next states on the final netlist equal to
 the resynthesized netlist by ABC fraiging and then a BDD a cone (28 of 28
 in run clean-2), and `make eco1-equiv-open-selftest` shows it fail when two
