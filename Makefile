@@ -615,11 +615,21 @@ ci:
 	cat build/ci_flow.log; \
 	exit $$status
 
+# The four-state simulation of the placed netlist (about four minutes) runs
+# beside the floorplan checks and the early sign-off run; its log follows.
 ci-flow:
 	$(MAKE) --no-print-directory place-gp
-	$(MAKE) --no-print-directory check-floorplan-gp check-floorplan-selftest
-	VCB_XCHECK_DIR=build/tb/xcheck_netlist_gp tb/xcheck_netlist.sh $(RESULTS)/3_3_place_gp.odb
-	signoff run signoff/vcb.toml --early $(RESULTS)/3_3_place_gp.odb --out build/signoff/ci_early
+	@mkdir -p build/tb
+	@status=0; \
+	echo "VCB_XCHECK_DIR=build/tb/xcheck_netlist_gp tb/xcheck_netlist.sh $(RESULTS)/3_3_place_gp.odb (log below)"; \
+	VCB_XCHECK_DIR=build/tb/xcheck_netlist_gp tb/xcheck_netlist.sh $(RESULTS)/3_3_place_gp.odb \
+		> build/tb/xcheck_netlist_gp.log 2>&1 & xcheck=$$!; \
+	$(MAKE) --no-print-directory check-floorplan-gp check-floorplan-selftest || status=1; \
+	echo "signoff run signoff/vcb.toml --early $(RESULTS)/3_3_place_gp.odb --out build/signoff/ci_early"; \
+	signoff run signoff/vcb.toml --early $(RESULTS)/3_3_place_gp.odb --out build/signoff/ci_early || status=1; \
+	wait $$xcheck || status=1; \
+	cat build/tb/xcheck_netlist_gp.log; \
+	exit $$status
 
 ci-function:
 	python3 -m pytest -q tests

@@ -271,13 +271,30 @@ each must fail:
 Four-state simulation
 =====================
 
-``make xcheck`` runs the RTL in Icarus with four-state logic. The testbench
-holds all four resets for 200 ns and releases them together. It then offers
-an AXI4-Lite read and a write for 20 clk_cfg cycles, sends eight pass-through
-beats, and sends a 12-byte packet on port 0 once the initialization sweep is
-over. From the
-second clock edge in reset of each domain on, none of these outputs may be
-unknown:
+``make xcheck`` runs the RTL in Icarus with four-state logic, in two parts.
+The first holds all four resets for 200 ns and releases them together. It
+then offers an AXI4-Lite read and a write for 20 clk_cfg cycles, sends eight
+pass-through beats, and sends a 12-byte packet on port 0 once the
+initialization sweep is over.
+
+The second part loads every interface and then resets each domain alone,
+at the specification's minimum length of 100 ns. Each port sends 12-byte
+packets with its own APID, 30 ``clk_ing`` cycles apart, so that the flush
+timeout closes every packet's cell; the pass-through carries a beat in every
+cycle that ``cmp_ready`` allows, and ``mmc_ready`` follows a pseudo-random
+sequence; the AXI master reads every address from 0x000 to 0x1FC in turn and
+writes ``FRAME_TIMEOUT`` (100 cycles), ``FLUSH_TIMEOUT`` (20) and ``SCID``
+again and again, so that short frames leave within microseconds, again after
+a configuration reset. The ingress reset comes in the body of port 0's
+packet, so that the packer pads cut packets; then the configuration reset;
+then the run waits for a whole channel frame on the downlink (its data read
+from the banks) before the downlink reset; the
+core reset comes last. After each reset the run must see, within 2.5 us
+(after the 4.27 us sweep for the core reset), at least six halfwords taken
+on every port, downlink words, AXI read responses and pass-through beats.
+
+From the second clock edge in reset of each domain on, none of these outputs
+may be unknown, in either part:
 
 .. list-table::
    :header-rows: 1
@@ -295,8 +312,15 @@ unknown:
    * - clk_dl
      - ``dl_valid``, ``dl_sof``
 
-The run must also see downlink words, AXI responses and all six halfwords of
-the packet taken, so that a block that never starts cannot pass.
+Nor may a data output be unknown while its valid is high: ``mmc_data`` and
+``mmc_check`` with ``mmc_valid``, ``s_axi_rdata`` and ``s_axi_rresp`` with
+``s_axi_rvalid``, ``s_axi_bresp`` with ``s_axi_bvalid``, and ``dl_data`` with
+``dl_valid``. Icarus 13's ``$isunknown`` reported unknown bits in a
+concatenation of known signals, so each signal is tested alone.
+
+The first part must also see downlink words, AXI responses and all six
+halfwords of the packet taken, so that a block that never starts cannot
+pass; the second part's activity checks above do the same for each reset.
 
 ``make xcheck-netlist`` runs the same testbench on the gate-level netlist
 written from the final database, with the kit's cell and SRAM models. A
@@ -305,14 +329,29 @@ carry the unknown on, which the RTL can hide. Every flop gets the same 0.5 ns
 clock-to-output delay as in the scan shift simulation, for the same reason.
 The script also takes a netlist instead of a database.
 
-On the final layout of run release-1 both runs passed, the netlist run in
-70 s of simulation.
+On the final layout of run release-1 both runs of the first part alone
+passed, the netlist run in 70 s of simulation. With the second part (35.7 us
+of simulated time in all), the RTL of release 1.0 and ECO 1's patched copy
+passed, and so did the netlists of run clean-2's final layouts of release
+1.0 (264 s of simulation) and ECO 1 (270 s) and of its globally placed
+database (194 s), with the same activity counts as the RTL; these ran on
+that build after the run, three simulations side by side, with the commit
+that added the second part (``runs/clean-2.rst``).
 
-Each run has a bad input that it must fail on. ``make xcheck-selftest`` uses
-a copy of the RTL in which ``irq`` resets to unknown.
+Each run has a bad input that it must fail on. ``make xcheck-selftest`` runs
+three copies of the RTL and needs each to fail on the output that its fault
+reaches: ``irq`` resetting to unknown (a control output, first part); bit 0
+of ``VERSION`` reading unknown (a data output); and the packer padding a
+packet cut by an ingress reset with unknown bytes instead of zeros, which
+only a reset of ``clk_ing`` alone in mid-packet brings out (the
+``PORT_TRUNCATED`` counters read unknown, then the ports stop). The first
+part alone passed the last two.
 ``make xcheck-netlist-selftest`` ties the reset of the downlink FIFO's read
 pointer (Gray bit 0) high in the final database, which leaves ``dl_valid``
-and ``dl_sof`` unknown after reset.
+and ``dl_sof`` unknown after reset. A run stops at its 20th unknown output,
+since a netlist full of unknowns simulates slowly: with the second part,
+the netlist bad input ran for over nine minutes before it was stopped by
+hand, and with the stop it fails in 41 s.
 
 Error log of ECO 1
 ==================
@@ -404,10 +443,11 @@ Known gaps
   lockup latches and the order of every chain, with a fixed clock-to-output
   delay on every flop. It does not check shift timing, which sign-off's
   ``shift`` mode covers.
-- The four-state simulations run for 12 us after one reset of all four
-  domains together, with little traffic. An output that becomes unknown only
-  under load, or after a reset of one domain alone, is not seen, and data
-  outputs are not checked.
+- The four-state simulations reset each domain alone once, at one moment
+  each, under a moderate load (each port at about a sixth of its rate, one
+  packet per cell), and see one or two channel frames. An unknown that
+  arises only under a full buffer, at another moment of a reset or from
+  resets that overlap is not seen. Scan mode is not simulated in four states.
 - The error log tests find their cycles from the pins through fixed
   latencies (the counter-clear rule, the downlink reset's re-read, the
   interrupt). Probes in the local build confirmed that three clears met an

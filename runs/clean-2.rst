@@ -151,3 +151,24 @@ Its ``points.txt`` equals the whole run's line for line, and so
 ``signoff/vcb_eco1_undecided.txt``: the same 28 registers and no others.
 The prover's command line in ``abc.log.cmd`` is unchanged (``&fraig -x -C
 50000; &sat -a -z -C 50000``). The ``tool:`` row stays.
+
+Four-state simulation with each reset alone
+-------------------------------------------
+
+The four-state testbench gained a second part (each domain reset alone at
+100 ns under load, data outputs checked while valid; the verification
+page's section on four-state simulation). With it, on this build and three
+simulations side by side, ``tb/xcheck_netlist.sh`` passed on the final
+layouts of release 1.0 (264 s of simulation) and ECO 1 (270 s) and on the
+globally placed database (194 s); ``make xcheck`` and ``make eco1-xcheck``
+passed on the RTL, and ``make xcheck-selftest`` failed each of its three bad
+inputs as it must, and ``tests/cases/xcheck_netlist_fault.sh`` on ECO 1's
+final layout failed on ``dl_valid`` in 41 s. Every run counted the same
+activity::
+
+    after rst_ing_n alone: 42, 42, 42 and 42 halfwords taken, 125 downlink words, 0 channel frames, 37 reads, 224 pass-through beats
+    after rst_cfg_n alone: 42, 42, 42 and 42 halfwords taken, 125 downlink words, 0 channel frames, 37 reads, 229 pass-through beats
+    after rst_dl_n alone: 42, 42, 42 and 42 halfwords taken, 118 downlink words, 1 channel frames, 37 reads, 212 pass-through beats
+    after rst_core_n alone: 42, 42, 42 and 42 halfwords taken, 333 downlink words, 0 channel frames, 101 reads, 620 pass-through beats
+    1676 halfwords taken under load, 2 channel frames, 2569 pass-through beats, 424 reads
+    XCHECK PASS

@@ -76,7 +76,7 @@ RTL.
 | current density against the LEF's DC limits (estimate, vectorless) | ratio under 1 | 0.245 (VDD Metal1) | release-1 |
 | TopMetal2 | empty | empty | release-1 |
 | scan shift, every flop at its defined chain position | pass | 8 chains, 7,959 flops | release-1 |
-| four-state simulation, control outputs after reset | no unknown | pass on the RTL and the final netlist | release-1 |
+| four-state simulation: control outputs after reset, data outputs while valid, each reset alone under load | no unknown | pass on the RTL and the final netlist | release-1 (resets together); clean-2's build with the second part (each reset alone) |
 | timing models against flat timing (own check) | within 20 ps or 3% | largest 1.5 ps slow, 0.9 ps fast | release-1 |
 | power in the bench workload (sign-off `power`) | see the specification | 82.7 mW (estimate: typical corner, no glitch power) | release-1 |
 
