@@ -275,7 +275,11 @@ and rumur for the protocol models. The IHP SG13G2 kit is read from `$PDK_ROOT`.
 `build/` holds every result and is not committed.
 
 CI (`.ci/run` in a fresh clone with an empty HOME) passed on commit
-5a5aec4 in 19 minutes (1,143 s) on four threads, alone, on d4874bd in 20
+e17a215, whose four-state simulation has the second part with each reset
+alone, in 19 minutes (1,124 s) on four threads beside the first minutes of
+run clean-3's build on eight; the placed netlist's four-state simulation
+(224 s) ran beside the floorplan checks and the early sign-off run. It
+passed on 5a5aec4 in 19 minutes (1,143 s) on four threads, alone, on d4874bd in 20
 minutes (1,186 s) beside a `--release` run, and on dc45fb3 in 17 minutes (1,015 s) beside the first hour of run
 clean-2's build on eight threads, with the flow group and the function group side
 by side (release 1.0's mutants and coverage left out, since its RTL and bench
