@@ -414,7 +414,7 @@ resynthesized netlist. It leaves the next states of 28 registers undecided
 (``u_bank0.rdata`` bits and ``mem_din_q`` bits of banks 0, 2 and 3), at
 patience 4 and at 16 alike, since its prover stops at a fixed conflict
 limit; signoff 1.6d, in run clean-2 and once more on that run's build
-(``--only equiv``), left the same 28 and no others. Those
+(``--only equiv``) and in run clean-3, left the same 28 and no others. Those
 cones are SEC-DED decoders and encoders that the ECO did not
 touch: the layout keeps release 1.0's XOR trees and resynthesis grouped
 them otherwise. ``make eco1-equiv-open`` stands in for these 28 registers
@@ -424,7 +424,7 @@ in the final netlist (``6_final.v``) and in the resynthesized one over
 shared registers, ports and SRAM outputs, fraigs it in ABC and collapses
 each output still open to a BDD, with the procedures that the ECO's patch
 step uses. On the layout of commit 736c3fe it proved 28 of 28 (40 s), and
-again on run clean-2's rebuild of that layout. Its bad input, ``make
+again on runs clean-2's and clean-3's rebuilds of that layout. Its bad input, ``make
 eco1-equiv-open-selftest``, swaps the D nets of ``u_bank0.rdata[0]`` and
 ``u_bank0.rdata[1]`` in a copy of the netlist, and both fail (on both
 builds). It compares functional mode only (the scan flops' D pins), reads

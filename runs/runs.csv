@@ -20,3 +20,5 @@ eco1-1,2026-12-26,736c3fe,6_final,0.197,0.000,0.019,0,0,n/a,n/a
 clean-1,2026-12-26,2989c43,6_final,0.243,0.000,0.022,0,0,1057625,63006
 clean-2,2026-12-27,dc45fb3,6_final,0.243,0.000,0.022,0,0,1057625,63006
 clean-2 (ECO 1),2026-12-27,dc45fb3,6_final,0.197,0.000,0.019,0,0,1065437,63577
+clean-3,2026-12-27,e17a215,6_final,0.243,0.000,0.022,0,0,1057625,63006
+clean-3 (ECO 1),2026-12-27,e17a215,6_final,0.197,0.000,0.019,0,0,1065437,63577

@@ -39,8 +39,8 @@ of the timing models with flat timing included (largest difference 1.5 ps,
 where run rebuild-1 had 33.7 ps), with `signoff/pending` empty. The design is
 **signed off** at commit c7f3a21 (release 1.0). The rows that `signoff/pending`
 holds now are release 1.1's (below). `make signoff` from an empty
-`build/` at commit dc45fb3 (run clean-2) signed release 1.0 off again with
-the same figures.
+`build/` at commits dc45fb3 (run clean-2) and e17a215 (run clean-3) signed
+release 1.0 off again with the same figures.
 
 Later commits add only the bench's `last_read` test, the formal proof of
 the `rid` survivor, documents and run records; no stage input of the flow
@@ -76,7 +76,7 @@ RTL.
 | current density against the LEF's DC limits (estimate, vectorless) | ratio under 1 | 0.245 (VDD Metal1) | release-1 |
 | TopMetal2 | empty | empty | release-1 |
 | scan shift, every flop at its defined chain position | pass | 8 chains, 7,959 flops | release-1 |
-| four-state simulation: control outputs after reset, data outputs while valid, each reset alone under load | no unknown | pass on the RTL and the final netlist | release-1 (resets together); clean-2's build with the second part (each reset alone) |
+| four-state simulation: control outputs after reset, data outputs while valid, each reset alone under load | no unknown | pass on the RTL and the final netlist | release-1 (resets together); clean-3, commit e17a215, with the second part (each reset alone) |
 | timing models against flat timing (own check) | within 20 ps or 3% | largest 1.5 ps slow, 0.9 ps fast | release-1 |
 | power in the bench workload (sign-off `power`) | see the specification | 82.7 mW (estimate: typical corner, no glitch power) | release-1 |
 
@@ -154,9 +154,12 @@ list), without the wiring: the new read-data cones beside the
 AXI read registers in the south-west, the error log north-east of them and
 the frame reader's queue towards the centre.
 
-Release 1.1 is declared at commit dc45fb3 (run clean-2's commit): its
+Release 1.1 is declared at commit e17a215 (run clean-3's commit): its
 hand-off is the final layout that `make eco1` builds there and the views
-that `make views` writes from it. It is **not signed off**: `signoff run
+that `make views` writes from it. That layout is run clean-2's at dc45fb3,
+where release 1.1 was declared first: the final databases are equal byte
+for byte, the GDS files by KLayout's comparison, and e17a215 adds the
+four-state simulation's second part (each reset alone) to the own checks. It is **not signed off**: `signoff run
 signoff/vcb_eco1.toml` ends in SIGNOFF OPEN, with `equiv` open under a
 `tool:` row, and `--release` cannot pass while it is. Run eco1-1 (`runs/eco1-1.rst`) built
 the ECO with `make eco1` on release-1's database: 1,088 cells added (896
@@ -181,23 +184,27 @@ drop 0.13%, 83.2 mW; the figures that `--record` wrote equal the committed
 rows of `runs/signoff.csv`. Every own script passed on both layouts, the
 views and the pin comparison with release 1.0 included. Run clean-1 at
 commit 2989c43 had done the same up to the sign-off of `vcb_eco1`, when the
-machine was shut down.
+machine was shut down. Run clean-3 (`runs/clean-3.rst`) did it again at
+commit e17a215 in 3 hours and 23 minutes, with the four-state simulation's
+second part: the same verdicts (release 1.0 **SIGNOFF PASS**, 31 checks;
+ECO 1 **SIGNOFF OPEN**, 29 passed, `equiv` open), the same figures and
+stage stamps, and every own script passing on both layouts.
 
 `equiv` stays open as a `tool:` row: the signoff command's prover stops at a
 fixed conflict limit (the same 28 registers at patience 4 and at 16, and no
 setting raises the limit), where the layout keeps release 1.0's XOR trees
 and the resynthesized netlist groups them otherwise. Tried again with
 signoff 1.6d in run clean-2, and once more on that run's build
-(`--only equiv`, `runs/clean-2.rst`), it left the same 28 registers
-undecided and no others. The project's own `make eco1-equiv-open` stands in for those 28
+(`--only equiv`, `runs/clean-2.rst`), and in run clean-3, it left the same
+28 registers undecided and no others. The project's own `make eco1-equiv-open` stands in for those 28
 registers only: it proves their next states on the final netlist equal to
 the resynthesized netlist by ABC fraiging and then a BDD a cone (28 of 28
-in run clean-2), and `make eco1-equiv-open-selftest` shows it fail when two
+in runs clean-2 and clean-3), and `make eco1-equiv-open-selftest` shows it fail when two
 of them trade D nets. Open, in `signoff/pending`: `equiv` (tool) and
-`--release`: run on clean-2's build after its `--record`, `signoff run
-signoff/vcb_eco1.toml --release` ended in SIGNOFF FAIL, with 30 checks
-passing (`record` within the recorded figures) and `equiv` failed, since
-the release bars every open item.
+`--release`: run on clean-2's and clean-3's builds after their `--record`,
+`signoff run signoff/vcb_eco1.toml --release` ended in SIGNOFF FAIL both
+times, with 30 checks passing (`record` within the recorded figures) and
+`equiv` failed, since the release bars every open item.
 
 | target (release 1.1) | specification | measured | run |
 |---|---|---|---|
@@ -208,19 +215,19 @@ the release bars every open item.
 | new clock leaf buffers | only where no leaf has room | none | eco1-1 |
 | global-route overflow | 0 | 0 | eco1-1 |
 | detailed-route and antenna violations | 0 | 0 | eco1-1 |
-| setup slack, func, slow (sign-off) | 0 or better | +0.197 ns (release-1 +0.243) | eco1-1, commit 736c3fe; clean-2, commit dc45fb3 |
-| hold slack, fast (sign-off) | 0 or better | +0.030 ns func, +0.019 ns shift | eco1-1, commit 736c3fe; clean-2, commit dc45fb3 |
+| setup slack, func, slow (sign-off) | 0 or better | +0.197 ns (release-1 +0.243) | eco1-1, commit 736c3fe; clean-2, commit dc45fb3; clean-3, commit e17a215 |
+| hold slack, fast (sign-off) | 0 or better | +0.030 ns func, +0.019 ns shift | eco1-1, commit 736c3fe; clean-2, commit dc45fb3; clean-3, commit e17a215 |
 | `frozen`, `electrical`, `gatesim`, `rtl` (sign-off) | pass | pass | eco1-1, commit 736c3fe |
 | IR drop, routing (sign-off) | pass | pass, 0.13% | eco1-1, commit 736c3fe |
 | `power` (sign-off) | pass | pass | eco1-1, commit 736c3fe |
-| `equiv`, final netlist against the resynthesized one | every register decided | **28 of 8,020 undecided** (SEC-DED cones the ECO did not touch; open, `tool:` row); the own proof of those 28 passes | eco1-1, whole run at commit 2989c43; clean-2 at dc45fb3 (signoff 1.6d); `make eco1-equiv-open` |
-| whole sign-off run of the final layout | SIGNOFF PASS | **SIGNOFF OPEN**: 29 passed (`lock` included), `equiv` open | clean-2, `make signoff` from an empty build at commit dc45fb3 |
-| `signoff run signoff/vcb_eco1.toml --release` | SIGNOFF PASS | **SIGNOFF FAIL**: 30 passed, `equiv` failed (its `tool:` row is barred in a release) | clean-2's build, commit dc45fb3 |
+| `equiv`, final netlist against the resynthesized one | every register decided | **28 of 8,020 undecided** (SEC-DED cones the ECO did not touch; open, `tool:` row); the own proof of those 28 passes | eco1-1, whole run at commit 2989c43; clean-2 at dc45fb3 and clean-3 at e17a215 (signoff 1.6d); `make eco1-equiv-open` |
+| whole sign-off run of the final layout | SIGNOFF PASS | **SIGNOFF OPEN**: 29 passed (`lock` included), `equiv` open | clean-2 and clean-3, `make signoff` from an empty build at commits dc45fb3 and e17a215 |
+| `signoff run signoff/vcb_eco1.toml --release` | SIGNOFF PASS | **SIGNOFF FAIL**: 30 passed, `equiv` failed (its `tool:` row is barred in a release) | clean-2's and clean-3's builds, commits dc45fb3 and e17a215 |
 | LVS on the final layout (sign-off) | clean | pass | eco1-1, commit 736c3fe |
-| DRC on the final layout (sign-off) | clean | pass, no violation (SRAMs as black boxes; density not checked, as the check notes) | eco1-1, whole run at commit 2989c43; clean-2, commit dc45fb3 |
-| own checks of the ECO layout: views against flat timing, clock schedule (SRAM pins within 150 ps of plan), SRAM hold, reset timing, hold-buffer share, current density, TopMetal2, utilization, clock-pin slew, four-state simulation of RTL and netlist, queue proof | pass | all pass (views within 1.6 ps of flat timing; SRAM clock pins -25 to +82 ps slow, -57 to +11 ps fast) | eco1-1, commit 736c3fe; clean-2, commit dc45fb3 |
-| abstract's pins equal release 1.0's (`make lef-pins`) | equal | 536 of 536 | eco1-1, commit 736c3fe; clean-2, commit dc45fb3 |
-| scan shift through every chain, new chain order | pass | pass (8 chains, 8,020 flops, 61 new) | eco1-1, commit 736c3fe; clean-2, commit dc45fb3 |
+| DRC on the final layout (sign-off) | clean | pass, no violation (SRAMs as black boxes; density not checked, as the check notes) | eco1-1, whole run at commit 2989c43; clean-2, commit dc45fb3; clean-3, commit e17a215 |
+| own checks of the ECO layout: views against flat timing, clock schedule (SRAM pins within 150 ps of plan), SRAM hold, reset timing, hold-buffer share, current density, TopMetal2, utilization, clock-pin slew, four-state simulation of RTL and netlist, queue proof | pass | all pass (views within 1.6 ps of flat timing; SRAM clock pins -25 to +82 ps slow, -57 to +11 ps fast) | eco1-1, commit 736c3fe; clean-2, commit dc45fb3; clean-3, commit e17a215 |
+| abstract's pins equal release 1.0's (`make lef-pins`) | equal | 536 of 536 | eco1-1, commit 736c3fe; clean-2, commit dc45fb3; clean-3, commit e17a215 |
+| scan shift through every chain, new chain order | pass | pass (8 chains, 8,020 flops, 61 new) | eco1-1, commit 736c3fe; clean-2, commit dc45fb3; clean-3, commit e17a215 |
 | error-log tests on their bad inputs | each bug caught | 8 of 8 | `make eco1-bench-selftest`, commit cb7a497 |
 | queue proof | proved, bad input fails | proved; bad input fails at step 5 | `make eco1-queue` |
 | mutants on the patched copy | survivors only where proved or argued | the two release survivors, none in new logic | CI, commit 8efb562 |
@@ -240,9 +247,9 @@ Release 1.0's level still signs off on the same build: run rebuild-2
 rebuilt its stages from an empty `build/` at commit d83e763 (byte for byte
 release-1's database), and `make signoff-release` at commit 1865018 ended
 in SIGNOFF PASS with every own script passing and `record` within release-1's
-figures. Runs clean-1 (commit 2989c43) and clean-2 (commit dc45fb3) built it
-again inside one `make signoff` from an empty `build/`, and both ended in
-SIGNOFF PASS with `record` passing.
+figures. Runs clean-1 (commit 2989c43), clean-2 (commit dc45fb3) and
+clean-3 (commit e17a215) built it again inside one `make signoff` from an
+empty `build/`, and all three ended in SIGNOFF PASS with `record` passing.
 
 ## Tools
 
