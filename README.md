@@ -241,7 +241,9 @@ both discarded reads of an abort with two in flight falls back into step
 by itself (the verification page's known gaps); the own stand-in for `equiv` judges only
 the 28 listed registers, in functional mode, from the netlist that the flow
 writes rather than the database; sign-off's DRC reads the SRAMs as black
-boxes and did not check density.
+boxes and did not check density; the four-state simulation resets each
+domain alone once, at one moment each, under a moderate load, and does not
+simulate scan mode.
 
 Release 1.0's level still signs off on the same build: run rebuild-2
 rebuilt its stages from an empty `build/` at commit d83e763 (byte for byte
@@ -282,11 +284,11 @@ and rumur for the protocol models. The IHP SG13G2 kit is read from `$PDK_ROOT`.
 `build/` holds every result and is not committed.
 
 CI (`.ci/run` in a fresh clone with an empty HOME) passed on commit
-e17a215, whose four-state simulation has the second part with each reset
-alone, in 19 minutes (1,124 s) on four threads beside the first minutes of
-run clean-3's build on eight; the placed netlist's four-state simulation
-(224 s) ran beside the floorplan checks and the early sign-off run. It
-passed on 5a5aec4 in 19 minutes (1,143 s) on four threads, alone, on d4874bd in 20
+5a8e796 in 16 minutes (971 s) on four threads, alone, and on e17a215, whose
+four-state simulation has the second part with each reset alone, in 19
+minutes (1,124 s) beside the first minutes of run clean-3's build on eight
+threads; the placed netlist's four-state simulation (224 s) ran beside the
+floorplan checks and the early sign-off run. It passed on 5a5aec4 in 19 minutes (1,143 s) on four threads, alone, on d4874bd in 20
 minutes (1,186 s) beside a `--release` run, and on dc45fb3 in 17 minutes (1,015 s) beside the first hour of run
 clean-2's build on eight threads, with the flow group and the function group side
 by side (release 1.0's mutants and coverage left out, since its RTL and bench
