@@ -165,8 +165,9 @@ other checks is kept in the run records and the sign-off reports, not here.
        to counters read by ``clk_cfg``.
      - moderate
      - Registers that cross between ``clk_cfg`` and ``clk_core`` take a fully
-       synchronous reset from the reset synchronizer's output, so a reset of
-       either domain changes them only at clock edges.
+       synchronous reset from a two-flop synchronizer of the reset pin,
+       beside the reset synchronizer, so a reset of either domain changes
+       them only at clock edges.
      - ``reset_dl_cfg``, ``reset_core``, and timing, since every path
        between the two domains is a timed synchronous path
    * - S4

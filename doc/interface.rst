@@ -323,7 +323,7 @@ until the response has been taken. Every response comes within 16
 
 A mapped address answers OKAY. An unmapped one answers SLVERR, reads return
 0 and writes change nothing. ``s_axi_wstrb`` selects the bytes written to RW
-registers. Unused bits read 0 and ignore writes.
+and RW1C registers. Unused bits read 0 and ignore writes.
 
 ``irq`` is the OR over ``IRQ_STATUS & IRQ_ENABLE``, from a flop, so it follows
 a change of either register one ``clk_cfg`` cycle later.
@@ -457,7 +457,7 @@ Register map
      - ``IRQ_STATUS``
      - RW1C
      - 0x0000_0000
-     - [0] bad frame sent, [1] scrubber found an uncorrectable word,
+     - [0] bad frame completed, [1] scrubber found an uncorrectable word,
        [2] corrected error, [3] packet dropped or truncated
    * - 0x01C
      - ``IRQ_ENABLE``
@@ -529,7 +529,7 @@ Register map
      - ``BAD_FRAMES``
      - RO, write clears
      - 0
-     - Frames sent with an inverted CRC
+     - Frames completed by the framer with an inverted CRC
    * - 0x190
      - ``SCRUB_PASSES``
      - RO, write clears
@@ -712,8 +712,10 @@ unless the row says otherwise.
    * - A register changing while a frame, packet or decision uses it
      - ``SCID`` and ``INSERT_ZONE`` are taken when a frame starts, the APID
        tables and ``PORT_CONFIG`` when a header reaches the packer,
-       ``VC_CONFIG`` at a decision, and the timeouts in every cycle. In the
-       cycle that a change reaches the core, either value may be used.
+       ``VC_CONFIG``'s class when the reader asks for a frame and its
+       quantum at each visit of the search, and the timeouts in every cycle.
+       In the cycle that a change reaches the core, either value may be
+       used.
 
 Resets at the ports
 ===================
@@ -753,14 +755,15 @@ while they are low. The recovery times count from the release of the pin.
        larger than the bytes taken before the reset, and zeros to the length
        in its header (7 bytes when cut inside the header), and it is counted
        in ``PORT_TRUNCATED``. A packet of which no byte had left the FIFO is
-       lost uncounted, and at most 16 halfwords a port are lost this way.
+       lost uncounted, and at most 17 halfwords a port (16 entries and the
+       read register) are lost this way.
    * - ``rst_dl_n``
      - ``dl_valid`` is low. The rest of the block runs on, and the ports
        stop when the buffer is full.
      - The first word, within 64 ``clk_dl`` cycles, is word 0 of a new frame.
        At most two frames are lost (the one being sent and the one behind
-       it), and their frame counts are skipped. ``VC_FRAMES`` may or may not
-       count a lost frame.
+       it), and their frame counts are skipped. ``VC_FRAMES``,
+       ``IDLE_FRAMES`` and ``BAD_FRAMES`` may or may not count a lost frame.
    * - ``rst_cfg_n``
      - ``s_axi_awready``, ``s_axi_wready``, ``s_axi_arready``,
        ``s_axi_bvalid``, ``s_axi_rvalid`` and ``irq`` are low. A

@@ -229,7 +229,7 @@ Clocks and modes
      - Read side of the output FIFO, downlink output registers
 
 ``clk_core`` and ``clk_cfg`` are related. Paths between them are ordinary
-timed paths, and both trees are balanced to within 0.2 ns of each other.
+timed paths, and both trees are balanced to within 0.3 ns of each other.
 ``clk_ing`` and ``clk_dl`` are asynchronous to everything else and cross only
 through Gray-coded FIFO pointers and two-flop synchronizers.
 
@@ -467,7 +467,8 @@ cells. It is eligible for a short frame when its age timer has reached
 ``FRAME_TIMEOUT`` and one of its first 16 queued cells has the end flag. The
 short frame then carries the cells up to and including the last such cell.
 The queue manager keeps this position as ``end_pos`` (0 when there is none)
-and lowers it with every dequeue.
+and lowers it with every dequeue. A channel eligible for both sends a full
+frame.
 
 Each channel's age timer counts core cycles. It is held at 0 while the queue
 is empty and restarts from 0 at every dequeue. A frame's dequeues come every
@@ -494,8 +495,8 @@ Each channel has a class (0 to 3, 0 highest) and a quantum (1 to 255 cells,
 a quantum of 0 is used as 1) from ``VC_CONFIG``. The lowest-numbered class
 that has an eligible channel wins. Within it, deficit round robin picks the
 channel. Each class has a pointer and each channel a deficit counter in
-cells, and the scheduler visits the class's channels in increasing index
-order from the pointer:
+cells. Pointers and deficits are 0 after a core reset. The scheduler visits
+the class's channels in increasing index order from the pointer:
 
 * An eligible channel whose deficit is at least the frame's cell count is
   chosen. Its deficit drops by that count and the pointer stays, so a channel
@@ -615,9 +616,12 @@ decoder found uncorrectable, and frees the cell once its last word has been
 read.
 
 The reader keeps two frames, so the next frame's cells are ready before the
-current frame has left. The framer takes a frame start only while it is
-idle, after it has written the last word of the frame before, so a start
-never overtakes the words of an earlier frame.
+current frame has left. It asks for the next frame as soon as one of its
+slots is free, which is once the framer has taken that slot's frame and the
+frame's last read has been granted (an idle frame has none). The framer
+takes a frame start only while it is idle, after it has written the last
+word of the frame before, so a start never overtakes the words of an
+earlier frame.
 
 The framer writes the header, the data zone shifted by 16 bits, the idle
 packet of a short frame, and the CRC into the output FIFO as 33-bit entries
@@ -695,7 +699,8 @@ included, so it can't fall between the scrub's read and its write-back and
 be overwritten. Reads of the frame reader may still be granted during the
 hold, since they change nothing. A walk covers all 2,048 words in 32,768
 core cycles (273 us) and is counted in ``SCRUB_PASSES``. ``CTRL.scrub_en`` =
-0 stops the scrubber at the end of its current slot.
+0 stops the scrubber at the end of its current slot, and ``scrub_en`` = 1
+resumes the walk where it stopped.
 
 Error injection and SEC-DED
 ---------------------------
@@ -717,13 +722,13 @@ Resets
 ======
 
 Each domain has its own active-low reset pin (``rst_core_n``, ``rst_cfg_n``,
-``rst_ing_n``, ``rst_dl_n``). Each pin reaches only the reset synchronizer of
-its domain, which asserts the domain's reset asynchronously and releases it
-after two rising edges of the domain's clock. ``test_mode`` bypasses the
-synchronizers, so that the tester drives the resets directly. Where a reset
-must be seen in another domain (to clear an asynchronous FIFO), the
-synchronized reset clears a two-flop synchronizer in the receiving domain
-asynchronously, and the receiving clock releases it.
+``rst_ing_n``, ``rst_dl_n``). Each pin reaches only the synchronizers of its
+domain. The reset synchronizer asserts the domain's reset asynchronously and
+releases it after two rising edges of the domain's clock. ``test_mode``
+bypasses the synchronizers, so that the tester drives the resets directly.
+Where a reset must be seen in another domain (to clear an asynchronous
+FIFO), the synchronized reset clears a two-flop synchronizer in the
+receiving domain asynchronously, and the receiving clock releases it.
 
 No port accepts a transfer while the logic behind it is in reset.
 ``ingN_ready`` is low while ``rst_ing_n`` or ``rst_core_n`` is active and
@@ -760,7 +765,7 @@ inside a packet pads it with 0x00 bytes to the length in its header and
 counts it in ``PORT_TRUNCATED``, so the channel's stream stays parseable. If
 the cut came inside the header, the missing header bytes are zeros too, which
 makes a 7-byte packet with length field 0. Halfwords still in the FIFO are
-lost with it (at most 16 per port). The instrument front ends are reset with
+lost with it (at most 17 per port). The instrument front ends are reset with
 ``rst_ing_n``, and after it the first halfword of every port is a header.
 
 **Downlink reset.** ``rst_dl_n`` clears the output FIFO and the output
@@ -797,8 +802,10 @@ recovery at the register that is cleared, but not the paths that leave it.
 The registers whose outputs cross between these two domains (the
 configuration registers read by the core, and the counters and status read
 by ``clk_cfg``) therefore take a reset that is asserted and released
-synchronously, from a further synchronizer stage after the domain's reset
-synchronizer. Everything else uses the asynchronous assertion and
+synchronously. It is the reset pin taken through a two-flop synchronizer
+of its own, beside the domain's reset synchronizer, so it applies from the
+second rising edge after the pin falls until the second edge after it
+rises. Everything else uses the asynchronous assertion and
 synchronous release. Crossings through ``clk_ing`` and ``clk_dl`` don't need
 this, because every signal that crosses there goes through a synchronizer or
 a Gray-coded pointer.
