@@ -149,8 +149,9 @@ sram-hold-final: $(VARIANT)
 		RUN_LOG_NAME_STEM=sram_hold_6_final run
 
 # The README's picture of the routed design; ECO 1's shows its new cells
+LAYOUT_IMAGE ?= doc/layout$(SUFFIX).png
 layout-image: $(VARIANT)
-	QT_QPA_PLATFORM=offscreen VCB_ODB=$(FINAL)/6_final.odb VCB_IMAGE=doc/layout$(SUFFIX).png \
+	QT_QPA_PLATFORM=offscreen VCB_ODB=$(FINAL)/6_final.odb VCB_IMAGE=$(LAYOUT_IMAGE) \
 		$(if $(SUFFIX),VCB_HIGHLIGHT=$(FINAL)/eco1_added.txt) openroad -no_init -exit scripts/layout_image.tcl
 
 CHECK_FLOORPLAN = VCB_CONFIG=flow/config.mk VCB_FLOORPLAN=$(RESULTS)/2_1_floorplan.odb \
@@ -258,10 +259,12 @@ views-selftest: $(VARIANT)
 	@grep "^u_bank0.u_data.u_mem/A_CLK .* FAIL$$" $(VIEW_FAULTS)/skew_late/vcb_skew_schedule.txt
 	@echo "the views' checks fail on each of their bad inputs"
 
-# ECO 1 keeps every pin: its abstract's pins equal release 1.0's. The check
+# Each release keeps every pin: ECO 2's abstract's pins (ECO 1's with
+# LEF_PINS_AFTER=build/views_eco1/vcb.lef) equal release 1.0's. The check
 # must fail on release 1.0's abstract with one pin moved.
+LEF_PINS_AFTER ?= build/views_eco2/vcb.lef
 lef-pins:
-	VCB_LEF_BEFORE=build/views/vcb.lef VCB_LEF_AFTER=build/views_eco1/vcb.lef $(PYTHON_EXE) scripts/lef_pins_equal.py
+	VCB_LEF_BEFORE=build/views/vcb.lef VCB_LEF_AFTER=$(LEF_PINS_AFTER) $(PYTHON_EXE) scripts/lef_pins_equal.py
 
 lef-pins-selftest:
 	@mkdir -p build/views_faults
@@ -408,8 +411,9 @@ xcheck-selftest:
 	tests/cases/xcheck_fault.sh
 
 # The same on the final netlist, with its bad input
+XCHECK_NETLIST_DIR ?= build/tb/xcheck_netlist$(SUFFIX)
 xcheck-netlist: $(VARIANT)
-	VCB_XCHECK_DIR=build/tb/xcheck_netlist$(SUFFIX) tb/xcheck_netlist.sh $(FINAL)/6_final.odb
+	VCB_XCHECK_DIR=$(XCHECK_NETLIST_DIR) tb/xcheck_netlist.sh $(FINAL)/6_final.odb
 
 xcheck-netlist-selftest: $(VARIANT)
 	tests/cases/xcheck_netlist_fault.sh $(FINAL)/6_final.odb
@@ -505,6 +509,80 @@ eco1-bench-selftest: eco1-src
 
 include flow/eco1/eco1.mk
 
+# ECO 2, the reset and handshake repairs, on release 1.1's RTL. ECO 1's
+# patches and then those in eco/eco2 are applied to a copy under
+# build/eco2/src, which the level vcb_eco2 and its layout read. The copy
+# build/eco2/before/src takes ECO 2's bench patch alone, so that its directed
+# tests run on release 1.1's RTL.
+ECO2_PATCHES = $(wildcard eco/eco2/*.patch)
+ECO2_SRC = build/eco2/src
+ECO2_RTL_DIR = $(ECO2_SRC)/rtl
+ECO2_RTL = $(ECO2_RTL_DIR)/vcb_pkg.sv $(filter-out $(ECO2_RTL_DIR)/vcb_pkg.sv,$(addprefix $(ECO2_RTL_DIR)/,$(notdir $(RTL_FILES))))
+ECO2_BEFORE = build/eco2/before/src
+ECO2_BENCH_PATCHES = $(filter-out eco/eco2/rtl.patch,$(ECO2_PATCHES))
+
+ECO2_SRC_HASH := $(shell cat $(ECO1_PATCHES) $(ECO2_PATCHES) $$(find rtl tb model -type f | sort) tests/test_model.py | sha256sum | cut -c1-16)
+ECO2_SRC_STAMP = $(ECO2_SRC)/.patched.$(ECO2_SRC_HASH)
+ECO2_BEFORE_STAMP = $(ECO2_BEFORE)/.patched.$(ECO2_SRC_HASH)
+
+eco2-src: $(ECO2_SRC_STAMP)
+
+$(ECO2_SRC_STAMP):
+	rm -rf $(ECO2_SRC)
+	mkdir -p $(ECO2_SRC)/tests
+	cp -r rtl tb model $(ECO2_SRC)/
+	cp tests/test_model.py $(ECO2_SRC)/tests/
+	for patch in $(ECO1_PATCHES) $(ECO2_PATCHES); do patch -p1 -s -N -d $(ECO2_SRC) < $$patch || exit 1; done
+	touch $@
+
+$(ECO2_BEFORE_STAMP):
+	rm -rf $(ECO2_BEFORE)
+	mkdir -p $(ECO2_BEFORE)/tests
+	cp -r rtl tb model $(ECO2_BEFORE)/
+	cp tests/test_model.py $(ECO2_BEFORE)/tests/
+	for patch in $(ECO1_PATCHES) $(ECO2_BENCH_PATCHES); do patch -p1 -s -N -d $(ECO2_BEFORE) < $$patch || exit 1; done
+	touch $@
+
+eco2-model: eco2-src
+	python3 -m pytest -q $(ECO2_SRC)/tests
+
+eco2-xcheck: eco2-src
+	RTL_DIR=$(ECO2_RTL_DIR) VCB_XCHECK_DIR=build/tb/xcheck_eco2 tb/xcheck.sh
+
+eco2-bench: eco2-src
+	BUILD_DIR=$(CURDIR)/build/tb_eco2 $(ECO2_SRC)/tb/run.sh
+
+# ECO 2's layout: release 1.0's flow and ECO rounds from the repaired copy,
+# in a build folder of its own
+ECO2_FLOW_WORK = build/flow_eco2
+eco2-layout: eco2-src
+	$(MAKE) --no-print-directory FLOW_WORK=$(ECO2_FLOW_WORK) RTL_FILES="$(ECO2_RTL)" eco
+
+# ECO 2's directed tests on release 1.1's RTL: each must end in a failed
+# check of its own, not in a build error or a time-out
+ECO2_TESTS = dl_reset_gapless flush_cell_wait axi_response_wait reset_edges
+eco2_each_failed = for test in $(ECO2_TESTS); do \
+		grep -q "^$$test  *FAIL  *[0-9]*s  BENCH FAIL " $(1) || { echo "$$test did not fail in $(1)"; exit 1; }; \
+	done
+
+eco2-bench-before: $(ECO2_BEFORE_STAMP)
+	@mkdir -p build/eco2
+	@BUILD_DIR=$(CURDIR)/build/tb_eco2_before $(ECO2_BEFORE)/tb/run.sh $(ECO2_TESTS) > build/eco2/bench_before.log 2>&1; \
+	cat build/eco2/bench_before.log; \
+	$(call eco2_each_failed,build/eco2/bench_before.log)
+	@echo "each of $(ECO2_TESTS) fails on release 1.1's RTL"
+
+# The same judgement must fail on the repaired copy, where the tests pass
+eco2-bench-before-selftest: eco2-src
+	@mkdir -p build/eco2
+	@BUILD_DIR=$(CURDIR)/build/tb_eco2 $(ECO2_SRC)/tb/run.sh $(ECO2_TESTS) > build/eco2/bench_after.log 2>&1; \
+	cat build/eco2/bench_after.log; \
+	if ( $(call eco2_each_failed,build/eco2/bench_after.log) ); then \
+		echo "eco2-bench-before's judgement passed the repaired copy"; exit 1; fi
+	@echo "eco2-bench-before's judgement fails on the repaired copy"
+
+.PHONY: eco2-src eco2-model eco2-xcheck eco2-bench eco2-layout eco2-bench-before eco2-bench-before-selftest signoff-eco2
+
 # Sign-off's equiv leaves undecided the next states of the SEC-DED registers
 # that signoff/vcb_eco1_undecided.txt lists: the layout keeps release 1.0's
 # XOR trees there, the resynthesized netlist groups them otherwise, and its
@@ -557,21 +635,24 @@ $(ECO1_SPEF): $(STAMPS)/eco1_round.$(ECO1_ROUND_HASH)
 early: place
 	signoff run signoff/vcb.toml --early $(RESULTS)/3_place.odb
 
-# Sign-off of both levels, release 1.0 (vcb) and ECO 1 (vcb_eco1), side by
-# side: for each, the signoff command in both modes and beside it the
-# hand-off views and the project's own checks of its final layout, which
-# only read it. The ECO's stage runs beside the release level's sign-off.
-# Every check runs; a target fails if any failed. The release level is
-# compared with its recorded figures; SIGNOFF_RECORD=--record renews those
-# of ECO 1. At the end the ECO's abstract must keep release 1.0's pins.
+# Sign-off of both levels, release 1.0 (vcb) and ECO 2 (vcb_eco2), side by
+# side: for each, its layout, then the signoff command in both modes and
+# beside it the hand-off views and the project's own checks of its final
+# layout, which only read it. Release 1.0's flow runs at low priority beside
+# ECO 2's. Every check runs; a target fails if any failed. The release level
+# is compared with its recorded figures; SIGNOFF_RECORD=--record renews
+# those of ECO 2. At the end ECO 2's abstract must keep release 1.0's pins.
+# ECO 1's level (make signoff-eco1) is left out, since ECO 2's layout
+# replaces it.
 OWN_CHECKS = views clock-schedule-final sram-hold-final reset-timing checks scan-shift xcheck-netlist
 SIGNOFF_JOBS = 6
 SIGNOFF_RECORD ?=
-signoff: eco
+signoff:
 	@mkdir -p build/signoff
 	@status=0; \
-	$(MAKE) --no-print-directory signoff-release > build/signoff/release.log 2>&1 & release=$$!; \
-	$(MAKE) --no-print-directory signoff-eco1 || status=1; \
+	{ nice -n 10 $(MAKE) --no-print-directory eco && $(MAKE) --no-print-directory signoff-release; } \
+		> build/signoff/release.log 2>&1 & release=$$!; \
+	$(MAKE) --no-print-directory signoff-eco2 || status=1; \
 	wait $$release || status=1; \
 	cat build/signoff/release.log; \
 	$(MAKE) --no-print-directory lef-pins || status=1; \
@@ -586,6 +667,25 @@ signoff-release: eco
 	tail -n 3 build/signoff/vcb.log; \
 	exit $$status
 
+# ECO 2's level: its own checks run in a make of their own, on its build
+# folder and with output folders of their own
+ECO2_MAKE = $(MAKE) --no-print-directory FLOW_WORK=$(ECO2_FLOW_WORK) RTL_FILES="$(ECO2_RTL)" VARIANT=eco \
+	CHECKS=build/checks_eco2 VIEWS=build/views_eco2 SCAN_SIM=build/scan_sim_eco2 \
+	XCHECK_NETLIST_DIR=build/tb/xcheck_netlist_eco2 LAYOUT_IMAGE=doc/layout_eco2.png
+
+eco2-own-%: eco2-src
+	$(ECO2_MAKE) $*
+
+signoff-eco2: eco2-layout
+	@mkdir -p build/signoff
+	@status=0; \
+	signoff run signoff/vcb_eco2.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) > build/signoff/vcb_eco2.log 2>&1 & run=$$!; \
+	for check in $(OWN_CHECKS); do $(ECO2_MAKE) $$check || status=1; done; \
+	for check in eco2-xcheck eco2-bench-before eco1-queue; do $(MAKE) --no-print-directory $$check || status=1; done; \
+	wait $$run || status=1; \
+	tail -n 3 build/signoff/vcb_eco2.log; \
+	exit $$status
+
 signoff-eco1: eco1 eco1-frozen-check
 	@mkdir -p build/signoff
 	@status=0; \
@@ -595,17 +695,18 @@ signoff-eco1: eco1 eco1-frozen-check
 	tail -n 3 build/signoff/vcb_eco1.log; \
 	exit $$status
 
-# Continuous integration, in two groups side by side. The first runs the
-# flow through global placement with its floorplan check, the checks' own
-# bad inputs, the four-state simulation of the placed netlist and the early
-# sign-off run on the globally placed database. The second runs the
-# reference model's tests, the four-state simulation and its bad input, the
-# rid proof with its bad inputs, lock, design and bench of release 1.0,
-# whose RTL and bench are frozen, and then ECO 1's patch, model tests,
-# four-state simulation, queue proof, design, bench, coverage and mutants.
-# The directed tests' bad inputs (make eco1-bench-selftest) take about 40
-# CPU-minutes and run outside CI.
+# Continuous integration, in two groups side by side. The first runs ECO
+# 2's flow through global placement with its floorplan check, the checks'
+# own bad inputs, the four-state simulation of the placed netlist and the
+# early sign-off run on the globally placed database, and release 1.0's flow
+# through the floorplan with the early sign-off run there. The second runs
+# the reference model's tests, the four-state simulation and its bad input,
+# the rid proof with its bad inputs, lock, design and bench of release 1.0,
+# whose RTL and bench are frozen, ECO 1's patch and the frame reader's queue
+# proof, and then ECO 2's patched copy, model tests, four-state simulation,
+# directed tests on release 1.1's RTL, design, bench, coverage and mutants.
 CI_JOBS = 4
+ECO2_RESULTS = $(ECO2_FLOW_WORK)/results/ihp-sg13g2/vcb/base
 ci:
 	@mkdir -p build
 	@status=0; \
@@ -616,27 +717,32 @@ ci:
 	exit $$status
 
 # The four-state simulation of the placed netlist (about four minutes) runs
-# beside the floorplan checks and the early sign-off run; its log follows.
+# beside the floorplan checks and the early sign-off runs; its log follows.
 ci-flow:
-	$(MAKE) --no-print-directory place-gp
+	$(MAKE) --no-print-directory eco2-src
+	$(ECO2_MAKE) place-gp
 	@mkdir -p build/tb
 	@status=0; \
-	echo "VCB_XCHECK_DIR=build/tb/xcheck_netlist_gp tb/xcheck_netlist.sh $(RESULTS)/3_3_place_gp.odb (log below)"; \
-	VCB_XCHECK_DIR=build/tb/xcheck_netlist_gp tb/xcheck_netlist.sh $(RESULTS)/3_3_place_gp.odb \
-		> build/tb/xcheck_netlist_gp.log 2>&1 & xcheck=$$!; \
-	$(MAKE) --no-print-directory check-floorplan-gp check-floorplan-selftest || status=1; \
-	echo "signoff run signoff/vcb.toml --early $(RESULTS)/3_3_place_gp.odb --out build/signoff/ci_early"; \
-	signoff run signoff/vcb.toml --early $(RESULTS)/3_3_place_gp.odb --out build/signoff/ci_early || status=1; \
+	echo "VCB_XCHECK_DIR=build/tb/xcheck_netlist_gp_eco2 tb/xcheck_netlist.sh $(ECO2_RESULTS)/3_3_place_gp.odb (log below)"; \
+	VCB_XCHECK_DIR=build/tb/xcheck_netlist_gp_eco2 tb/xcheck_netlist.sh $(ECO2_RESULTS)/3_3_place_gp.odb \
+		> build/tb/xcheck_netlist_gp_eco2.log 2>&1 & xcheck=$$!; \
+	$(ECO2_MAKE) check-floorplan-gp check-floorplan-selftest || status=1; \
+	echo "signoff run signoff/vcb_eco2.toml --early $(ECO2_RESULTS)/3_3_place_gp.odb --out build/signoff/ci_early_eco2"; \
+	signoff run signoff/vcb_eco2.toml --early $(ECO2_RESULTS)/3_3_place_gp.odb --out build/signoff/ci_early_eco2 || status=1; \
+	$(MAKE) --no-print-directory floorplan || status=1; \
+	echo "signoff run signoff/vcb.toml --early $(RESULTS)/2_floorplan.odb --out build/signoff/ci_early"; \
+	signoff run signoff/vcb.toml --early $(RESULTS)/2_floorplan.odb --out build/signoff/ci_early || status=1; \
 	wait $$xcheck || status=1; \
-	cat build/tb/xcheck_netlist_gp.log; \
+	cat build/tb/xcheck_netlist_gp_eco2.log; \
 	exit $$status
 
 ci-function:
 	python3 -m pytest -q tests
 	$(MAKE) --no-print-directory xcheck xcheck-selftest rid-reset
 	signoff run signoff/vcb.toml --only lock,design,bench -j $(CI_JOBS) --out build/signoff/ci_function
-	$(MAKE) --no-print-directory eco1-src eco1-model eco1-xcheck eco1-queue
-	signoff run signoff/vcb_eco1.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out build/signoff/ci_eco1
+	$(MAKE) --no-print-directory eco1-src eco1-queue
+	$(MAKE) --no-print-directory eco2-src eco2-model eco2-xcheck eco2-bench-before
+	signoff run signoff/vcb_eco2.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out build/signoff/ci_eco2
 
 clean-flow:
 	rm -rf $(FLOW_WORK)

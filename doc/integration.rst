@@ -139,7 +139,9 @@ state of every port during reset and the recovery after it.
      - Core units, both pass-through slices, the port FIFOs and the output
        FIFO, counters and status. Every buffered packet is lost, and a sweep
        of 512 core cycles (4.27 us) follows. The configuration registers
-       are kept.
+       are kept. ``ingN_ready`` falls at the second or third rising
+       ``clk_ing`` edge after the assertion and ``dl_valid`` at the second or
+       third rising ``clk_dl`` edge.
      - Reset the compression engine and the mass-memory controller with it
        (see `Pass-through bus`_)
    * - ``rst_ing_n``

@@ -722,7 +722,9 @@ Resets at the ports
 
 Each reset is asserted for at least the specification's minimum length
 (100 ns) while all four clocks run. The signals named below fall with the
-assertion itself, with no clock edge needed, and no transfer is accepted
+assertion itself, with no clock edge needed, except ``ingN_ready`` and
+``dl_valid`` at a core reset, which fall at the second or third rising edge
+of their own clock after ``rst_core_n`` is asserted. No transfer is accepted
 while they are low. The recovery times count from the release of the pin.
 
 .. list-table::
@@ -734,8 +736,11 @@ while they are low. The recovery times count from the release of the pin.
      - After release
    * - ``rst_core_n``
      - ``ingN_ready``, ``dl_valid``, ``cmp_ready`` and ``mmc_valid`` are
-       low. Every buffered packet, frame and pass-through beat (at most four)
-       is lost. AXI keeps working, ``STATUS[0]`` reads 1, counters read 0,
+       low, ``ingN_ready`` from the second or third rising ``clk_ing`` edge
+       after the assertion and ``dl_valid`` from the second or third rising
+       ``clk_dl`` edge. Halfwords taken before then belong to the packet that
+       is dropped. Every buffered packet, frame and pass-through beat (at
+       most four) is lost. AXI keeps working, ``STATUS[0]`` reads 1, counters read 0,
        the error log reads invalid, and the other registers keep their
        values.
      - ``cmp_ready`` is high within 4 cycles. ``ingN_ready`` rises once the

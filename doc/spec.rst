@@ -581,7 +581,10 @@ Flush
 -----
 
 Every open cell has its own idle timer, which counts core cycles since a byte
-was last written to it. When the timer reaches ``FLUSH_TIMEOUT`` and the
+was last written to it. A channel that waits for the allocation of its next
+cell (at its cell limit, for example) has no open cell, so its timer stays at
+0 until the cell is granted, whatever bytes wait for it. When the timer
+reaches ``FLUSH_TIMEOUT`` and the
 channel's stream is between packets (no packet of that channel is partly
 written), the port pads the cell with an idle packet to its end and enqueues
 it. If fewer than 7 bytes remain, the idle packet runs on to the end of the
@@ -621,7 +624,10 @@ slots is free, which is once the framer has taken that slot's frame and the
 frame's last read has been granted (an idle frame has none). The framer
 takes a frame start only while it is idle, after it has written the last
 word of the frame before, so a start never overtakes the words of an
-earlier frame.
+earlier frame. It takes the start of a frame with cells only once the reader
+holds the frame's first data word, so that words 0 to 2 go out in
+consecutive cycles even when the output FIFO is empty, as it is after a
+downlink reset.
 
 The framer writes the header, the data zone shifted by 16 bits, the idle
 packet of a short frame, and the CRC into the output FIFO as 33-bit entries
@@ -726,18 +732,27 @@ Each domain has its own active-low reset pin (``rst_core_n``, ``rst_cfg_n``,
 domain. The reset synchronizer asserts the domain's reset asynchronously and
 releases it after two rising edges of the domain's clock. ``test_mode``
 bypasses the synchronizers, so that the tester drives the resets directly.
-Where a reset must be seen in another domain (to clear an asynchronous
-FIFO), the synchronized reset clears a two-flop synchronizer in the
-receiving domain asynchronously, and the receiving clock releases it.
+Where a reset must be seen in another domain (to clear the far side of an
+asynchronous FIFO), the synchronized reset enters that side's reset
+synchronizer as data. The receiving clock therefore both asserts and
+releases it, two edges after the reset's own domain, and no register or pin
+of a running domain changes between its clock edges because of another
+domain's reset.
 
 No port accepts a transfer while the logic behind it is in reset.
 ``ingN_ready`` is low while ``rst_ing_n`` or ``rst_core_n`` is active and
 during the initialization sweep, ``dl_valid`` is low while ``rst_dl_n`` or
 ``rst_core_n`` is active, the AXI ready signals are low while ``rst_cfg_n``
 is active, and ``cmp_ready`` and ``mmc_valid`` are low while ``rst_core_n``
-is active. Each of them falls with the assertion itself, with no clock edge
-needed. The interface specification gives each reset's outcome at the ports
-and the time to recover.
+is active. Each of them falls with the assertion of its own domain's reset,
+with no clock edge needed. The core reset reaches ``ingN_ready`` and
+``dl_valid`` through the far side's synchronizer, so ``ingN_ready`` falls at
+the second or third rising edge of ``clk_ing`` after ``rst_core_n`` is
+asserted, and ``dl_valid`` at the second or third rising edge of ``clk_dl``,
+each together with the FIFO side behind it. A halfword taken before then
+goes into the port FIFO and is cleared with it, and the parser counts it as
+part of the cut packet. The interface specification gives each reset's
+outcome at the ports and the time to recover.
 
 What each reset does alone
 --------------------------
@@ -760,7 +775,9 @@ counted. At most one packet per port is cut, and every packet whose header is
 accepted after the sweep is delivered.
 
 **Ingress reset.** ``rst_ing_n`` resets the parsers and the write sides of
-all four port FIFOs, and the FIFOs are cleared as a whole. A packer that was
+all four port FIFOs, and the FIFOs are cleared as a whole. Their read sides
+follow at the second or third rising edge of ``clk_core``, so the packers may
+take up to two more halfwords of the cut packet from the FIFOs first. A packer that was
 inside a packet pads it with 0x00 bytes to the length in its header and
 counts it in ``PORT_TRUNCATED``, so the channel's stream stays parseable. If
 the cut came inside the header, the missing header bytes are zeros too, which
@@ -806,9 +823,10 @@ synchronously. It is the reset pin taken through a two-flop synchronizer
 of its own, beside the domain's reset synchronizer, so it applies from the
 second rising edge after the pin falls until the second edge after it
 rises. Everything else uses the asynchronous assertion and
-synchronous release. Crossings through ``clk_ing`` and ``clk_dl`` don't need
-this, because every signal that crosses there goes through a synchronizer or
-a Gray-coded pointer.
+synchronous release. Crossings through ``clk_ing`` and ``clk_dl`` need no
+such copy, because every signal that crosses there, a reset included, goes
+through a synchronizer or a Gray-coded pointer. A reset reaches the far side
+of a FIFO only as the data input of that side's reset synchronizer.
 
 Minimum reset length
 --------------------
@@ -816,8 +834,8 @@ Minimum reset length
 Entering reset needs no clock edge, because assertion is asynchronous. Some
 things are done at clock edges while the reset is held, though. The
 synchronous-assertion stage takes its value at an edge of its own clock, a
-receiving domain's synchronizer must settle after its asynchronous clear, and
-units that act on a reset (the packer's truncation, the framer's abort) see
+receiving domain's reset synchronizer takes the reset in at two of its own
+edges, and units that act on a reset (the packer's truncation, the framer's abort) see
 its synchronized level. We ask that each reset cover two rising edges of
 every clock that must observe it, after one more period for the edge that
 the asynchronous pin may miss. That is three periods of the slowest such
@@ -1425,6 +1443,66 @@ they share a routing region with a touched net. In release 1.0's own ECO,
 32 touched nets gave 104 rerouted nets, 3.25 times as many. ECO 1 touches
 about 2,000 nets (the new cells' nets and the release nets that gained or
 lost a pin), so the goal allows 6,500 rerouted nets.
+
+ECO 2: the reset and handshake repairs
+======================================
+
+Revision 1.2 repairs four rules of this specification and the interface
+specification that release 1.1 breaks. It adds no feature, and ``VERSION``
+still reads 0x5643_0101, so software cannot tell revision 1.2 from 1.1 by
+that register.
+
+Design
+------
+
+The framer takes the start of a frame with cells only while the frame
+reader holds the frame's first data word (section Frame reader and framer).
+After a downlink reset the reader is still discarding the aborted frame's
+reads when the next descriptor comes, and the framer used to write words 0
+and 1 into the empty output FIFO and then wait for data, so the downlink ran
+dry after word 1.
+
+A channel's idle timer stays at 0 while the channel has no open cell
+(section Flush). Up to 7 bytes of a packet wait in the packer's partial word
+for the cell, and a packet that ends there leaves the channel between
+packets, so a timer that ran during the wait flushed the cell as soon as it
+was granted.
+
+The AXI slave lowers ``s_axi_awready`` and ``s_axi_wready`` from a write's
+handshake until its response has been taken, and ``s_axi_arready`` likewise
+for a read. The holding registers alone used to decide, so a second write
+and a read could be taken behind a waiting response, and the read then went
+ahead of the write.
+
+A reset reaches the far side of each asynchronous FIFO only as the data
+input of that side's reset synchronizer (section Resets). ``vcb_reset_sync``
+has a second reset input for it, which the two stages take in at the
+receiving clock's edges. This covers the write side of the port FIFOs
+(``rst_core_n`` on ``clk_ing``, which gives ``ingN_ready``), their read side
+(``rst_ing_n`` on ``clk_core``, which the packers sample), the output FIFO's
+write side (``rst_dl_n`` on ``clk_core``, which gives the framer's
+``ofifo_full`` and its clock-gate enable) and its read side (``rst_core_n``
+on ``clk_dl``, which gives the downlink pins). In ``test_mode`` both reset
+inputs pass straight through, as before.
+
+How the change is built
+-----------------------
+
+Release 1.0's RTL, bench, model, constraints and flow stay as they are.
+ECO 2's RTL and bench changes are patches in ``eco/eco2/``, which ``make
+eco2-src`` applies after ECO 1's patches to a copy in ``build/eco2/src/``.
+The reset synchronizers of all five FIFO sides change, with the reset trees
+behind them, so the change is not copied into release 1.1's database.
+Instead ``make eco2-layout`` lays the patched copy out anew into
+``build/flow_eco2/``, with release 1.0's flow, constraints, settings,
+floorplan, pin placement and ECO rounds. Sign-off is the level ``vcb_eco2``
+with the same locked limits. Its ``[frozen]`` table holds the ECO rounds to
+buffers at pins over a Liberty limit, as release 1.0's does, and ``make
+lef-pins`` requires the abstract's pins to equal release 1.0's.
+
+Each repair has a directed test in the bench patch (``dl_reset_gapless``,
+``flush_cell_wait``, ``axi_response_wait`` and ``reset_edges``), and ``make
+eco2-bench-before`` requires each to fail on release 1.1's RTL.
 
 Related documents
 =================

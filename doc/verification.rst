@@ -432,6 +432,55 @@ the netlist that the flow writes from the final database rather than the
 database itself, and judges no other register, which sign-off's ``equiv``
 proves.
 
+Repairs of ECO 2
+================
+
+Revision 1.2's bench is revision 1.1's with the patch ``eco/eco2/tb.patch``,
+built on the patched copy (``make eco2-bench``). It adds one directed test
+for each repair. ``tb/run.sh`` runs each as a run of its own, so the local
+bench has sixteen runs. For sign-off, ``eco/eco2/design.json`` adds the first
+three to existing runs and keeps twelve, and leaves ``reset_edges`` out,
+because it needs probes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Test (sign-off run)
+     - What it shows
+   * - ``dl_reset_gapless`` (``reset_dl_cfg``)
+     - 560 downlink resets, each after ``dl_ready`` was held low for 1 to
+       8 us, asserted at words 218 to 253 of the frame on the downlink (84%
+       to 98% out) and 1.3 ns later in the ``clk_dl`` phase each time. From
+       the first ``dl_sof`` after every release, ``dl_valid`` must be high in
+       every cycle in which ``dl_ready`` is high.
+   * - ``flush_cell_wait`` (``short_flush``)
+     - A channel at its cell limit with ``dl_ready`` low for 40 us, in three
+       cases: 7 bytes waiting for the next cell (``FLUSH_TIMEOUT`` 300), and
+       a packet spilling 6 bytes (200) and 7 bytes (400) into it. The data
+       zones on the downlink must show the next packet right after those
+       bytes in the same cell.
+   * - ``axi_response_wait`` (``axi``)
+     - 33 trials on ``SCID`` with ``bready`` held 0 to 8 cycles and the read
+       offered with the second write or a cycle later. At every ``clk_cfg``
+       edge ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` must be
+       low from a handshake until its response is taken, and a read taken
+       in the edge of the write or later returns the new value.
+   * - ``reset_edges`` (local only)
+     - Core, ingress and downlink resets of 100 ns, twice each, with every
+       port streaming, each at least 1 ns from every clock edge.
+       ``ingN_ready`` and the downlink pins, and through probes the port
+       FIFOs' outputs and ``ofifo_full``, must change only in the time step
+       of a rising edge of their own clock. Every packet must then be
+       delivered. The run fails when the probes are not bound.
+
+Two existing checks follow the repaired rule: ``ingN_ready`` and
+``dl_valid`` may be high up to the third rising edge of their own clock
+after ``rst_core_n`` falls, and must be low from the fourth. ``make
+eco2-bench-before`` runs the four tests on release 1.1's RTL with the bench
+patch, and requires each to end in a failed check of its own, and ``make
+eco2-bench`` runs all sixteen on the repaired copy.
+
 Known gaps
 ==========
 
@@ -456,3 +505,15 @@ Known gaps
 - A bug that mishandles both discarded reads of an abort with two in flight
   falls back into step by itself, so ``log_abort`` catches the queue fault
   only in its trials with one read in flight.
+- ``dl_reset_gapless`` meets release 1.1's pause only in a narrow band of
+  reset moments (about words 228 to 231, while the reader still dequeues the
+  next frame), which depends on the output FIFO's depth and the reader's
+  refill and discard timing. Its sweep covers all of 84% to 98%, but a change
+  that moves such a band elsewhere could pass it.
+- ``flush_cell_wait`` assumes that channel 0 belongs to port 0, a cell limit
+  of 64 and that 40 us is enough for the port to take its packets.
+- ``reset_edges`` places its reset moments from the nominal clock periods
+  with a 1 ns margin, and finds the probed signals by their names in
+  ``ing_port`` and ``dl_out``. Zero-delay simulation shows when a signal
+  changes, not the spread of the path delays behind it, which sign-off's
+  crossing and timing checks cover. Sign-off's bench does not run it.
