@@ -12,18 +12,24 @@ Figures that come from a layout run are collected in `Figures of the
 release run`_ at the end, each with the run that made it. Everything else
 here is the plan and holds for every run.
 
-Revision 1.1
-============
+Revisions 1.1 and 1.2
+=====================
 
-Revision 1.1 is release 1.0 with the error log of ECO 1. For the chip,
-nothing at the ports changes: the pins, their order, layers and shapes, the
-outline, the port budgets and the constraints are release 1.0's, and the
-abstract's pins are checked equal to release 1.0's (``make lef-pins``).
-Software sees two new read-only registers, ``ECC_UNCORRECTABLE_ADDR`` at
-0x194 and ``ECC_CORRECTED_ADDR`` at 0x198, which answer OKAY where release
-1.0 answered SLVERR, and ``VERSION`` reads 0x5643_0101. The scan chains hold
-61 more flops, so a chain's length and the pattern files change, and the
-timing models, netlists and parasitics are those of the ECO layout.
+Revision 1.1 is release 1.0 with the error log of ECO 1. Software sees two
+new read-only registers, ``ECC_UNCORRECTABLE_ADDR`` at 0x194 and
+``ECC_CORRECTED_ADDR`` at 0x198, which answer OKAY where release 1.0
+answered SLVERR, and ``VERSION`` reads 0x5643_0101. Revision 1.2 adds ECO
+2's repairs of the downlink after a downlink reset, the flush at the cell
+limit, the AXI handshakes and the reset crossings, and ``VERSION`` still
+reads 0x5643_0101. For the chip, two things change at the ports. The AXI
+slave takes no new request while a response waits, and ``ingN_ready`` and
+``dl_valid`` fall two or three edges of their own clock after
+``rst_core_n`` is asserted (see `Resets`_). The pins, their order, layers
+and shapes, the outline, the port budgets and the constraints are release
+1.0's, and the abstract's pins are checked equal to release 1.0's (``make
+lef-pins``). Revision 1.2 is laid out anew from the patched RTL, so its
+scan chains, timing models, netlists and parasitics are those of its own
+layout (``make eco2-own-views`` writes them to ``build/views_eco2``).
 
 Clocks
 ======

@@ -437,10 +437,10 @@ Repairs of ECO 2
 
 Revision 1.2's bench is revision 1.1's with the patch ``eco/eco2/tb.patch``,
 built on the patched copy (``make eco2-bench``). It adds one directed test
-for each repair. ``tb/run.sh`` runs each as a run of its own, so the local
-bench has sixteen runs. For sign-off, ``eco/eco2/design.json`` adds the first
-three to existing runs and keeps twelve, and leaves ``reset_edges`` out,
-because it needs probes.
+for each repair and one in test mode. ``tb/run.sh`` runs each as a run of
+its own, so the local bench has seventeen runs. For sign-off,
+``eco/eco2/design.json`` adds four of them to existing runs and keeps
+twelve, and leaves ``reset_edges`` out, because it needs probes.
 
 .. list-table::
    :header-rows: 1
@@ -473,13 +473,29 @@ because it needs probes.
        FIFOs' outputs and ``ofifo_full``, must change only in the time step
        of a rising edge of their own clock. Every packet must then be
        delivered. The run fails when the probes are not bound.
+   * - ``test_mode_ports`` (``reset_ing``)
+     - With ``test_mode`` = 1 and ``scan_en`` = 0, every reset pin acts
+       directly. After all resets together and after each reset alone, one
+       packet on each port must be delivered, pass-through beats must come
+       out and the registers must keep or reset their values as the reset
+       says. 0.1 ns after ``rst_core_n`` falls, ``ingN_ready``, ``dl_valid``,
+       ``cmp_ready`` and ``mmc_valid`` must be low. The mutant draw on the
+       repaired copy had left a survivor in the test-mode bypass of
+       ``vcb_reset_sync`` (its ``rst_n`` stuck at 0 in port 0's FIFO write
+       side), which no run in functional mode can see.
 
 Two existing checks follow the repaired rule: ``ingN_ready`` and
 ``dl_valid`` may be high up to the third rising edge of their own clock
 after ``rst_core_n`` falls, and must be low from the fourth. ``make
-eco2-bench-before`` runs the four tests on release 1.1's RTL with the bench
-patch, and requires each to end in a failed check of its own, and ``make
-eco2-bench`` runs all sixteen on the repaired copy.
+eco2-bench-before`` runs the four tests of the repairs on release 1.1's RTL
+with the bench patch, and requires each to end in a failed check of its
+own, and ``make eco2-bench`` runs all seventeen runs on the repaired copy.
+``test_mode_ports`` fails on copies of the repaired RTL with one input of a
+test-mode bypass held at 0: port 0's FIFO write side (``ingN_ready did not
+rise after reset``), the output FIFO's read or write side (``downlink did
+not resume after reset``) and the port FIFOs' read side (``instruments
+cannot finish their packets``). Those copies were made by hand and are not
+kept in ``tests/cases/``.
 
 Known gaps
 ==========
@@ -517,3 +533,7 @@ Known gaps
   ``ing_port`` and ``dl_out``. Zero-delay simulation shows when a signal
   changes, not the spread of the path delays behind it, which sign-off's
   crossing and timing checks cover. Sign-off's bench does not run it.
+- ``test_mode_ports`` resets only after the traffic has drained, so
+  truncation, drops and frame aborts are not exercised in test mode, and the
+  recovery after a release is held to the functional-mode limits, since the
+  specification gives no test-mode figure. Scan shift is not simulated in it.

@@ -89,7 +89,7 @@
       "+test=workload",
       "+test=packets",
       "+test=reset_core,log_reset",
-      "+test=reset_ing",
+      "+test=reset_ing,test_mode_ports",
       "+test=reset_dl_cfg,log_abort,dl_reset_gapless",
       "+test=reset_all +verilator+rand+reset+2",
       "+test=ecc,scrub_hold,log_words",

@@ -1,7 +1,7 @@
 diff -ruN a/tb/run.sh b/tb/run.sh
---- a/tb/run.sh	2026-12-27 20:50:09.264436703 +0000
-+++ b/tb/run.sh	2026-12-27 21:20:49.683736987 +0000
-@@ -61,6 +61,10 @@
+--- a/tb/run.sh	2026-12-27 22:29:51.811896327 +0000
++++ b/tb/run.sh	2026-12-27 22:31:30.313369602 +0000
+@@ -61,6 +61,11 @@
    "+test=full_buffer"
    "+test=axi,log_meet"
    "+test=backpressure"
@@ -9,12 +9,13 @@ diff -ruN a/tb/run.sh b/tb/run.sh
 +  "+test=flush_cell_wait"
 +  "+test=axi_response_wait"
 +  "+test=reset_edges"
++  "+test=test_mode_ports"
  )
  
  # Named tests only, when given. A test that shares a run brings the whole run.
 diff -ruN a/tb/tb_axi_master.sv b/tb/tb_axi_master.sv
---- a/tb/tb_axi_master.sv	2026-12-27 20:50:09.265024658 +0000
-+++ b/tb/tb_axi_master.sv	2026-12-27 21:20:49.683978421 +0000
+--- a/tb/tb_axi_master.sv	2026-12-27 22:29:51.812545585 +0000
++++ b/tb/tb_axi_master.sv	2026-12-27 22:29:51.830244900 +0000
 @@ -65,12 +65,19 @@
      rready = 0;
    end
@@ -159,8 +160,8 @@ diff -ruN a/tb/tb_axi_master.sv b/tb/tb_axi_master.sv
 +
  endmodule
 diff -ruN a/tb/tb_downlink.sv b/tb/tb_downlink.sv
---- a/tb/tb_downlink.sv	2026-12-27 20:50:09.265134316 +0000
-+++ b/tb/tb_downlink.sv	2026-12-27 21:20:49.684035381 +0000
+--- a/tb/tb_downlink.sv	2026-12-27 22:29:51.812682124 +0000
++++ b/tb/tb_downlink.sv	2026-12-27 22:29:51.830701606 +0000
 @@ -33,6 +33,7 @@
    int partial_offset [NUM_VC][$];
    int partial_length [NUM_VC];
@@ -220,8 +221,8 @@ diff -ruN a/tb/tb_downlink.sv b/tb/tb_downlink.sv
          words = 0;
          for (int v = 0; v < 64; v++) next_count[v] = 0;
 diff -ruN a/tb/tb_probes.sv b/tb/tb_probes.sv
---- a/tb/tb_probes.sv	2026-12-27 20:50:09.265734271 +0000
-+++ b/tb/tb_probes.sv	2026-12-27 21:20:49.684396609 +0000
+--- a/tb/tb_probes.sv	2026-12-27 22:29:51.813425597 +0000
++++ b/tb/tb_probes.sv	2026-12-27 22:29:51.831092829 +0000
 @@ -114,3 +114,61 @@
    .evt_reader_uncorrectable (evt_reader_uncorrectable),
    .evt_scrub_uncorrectable  (evt_scrub_uncorrectable)
@@ -285,8 +286,8 @@ diff -ruN a/tb/tb_probes.sv b/tb/tb_probes.sv
 +  .ofifo_full (ofifo_full)
 +);
 diff -ruN a/tb/vcb_tb.sv b/tb/vcb_tb.sv
---- a/tb/vcb_tb.sv	2026-12-27 20:50:09.265815893 +0000
-+++ b/tb/vcb_tb.sv	2026-12-27 21:20:49.684514270 +0000
+--- a/tb/vcb_tb.sv	2026-12-27 22:29:51.813766975 +0000
++++ b/tb/vcb_tb.sv	2026-12-27 22:36:55.617001538 +0000
 @@ -230,14 +230,21 @@
      if (watchdog_time > 0 && $realtime > watchdog_time) fail("watchdog: the run did not finish in time");
    end
@@ -376,17 +377,18 @@ diff -ruN a/tb/vcb_tb.sv b/tb/vcb_tb.sv
    // Interrupt stays low while nothing is expected to raise it, and in configuration reset
    bit irq_quiet = 0;
    always @(posedge clk_cfg) begin
-@@ -583,6 +648,9 @@
+@@ -583,6 +648,10 @@
      damaged_words_allowed = 0;
      damaged_words_seen = 0;
      idle_packets_seen = 0;
 +    edge_watch = 0;
 +    gapless_watch = 0;
 +    stream_trace_on = 0;
++    test_mode = 0;
      repeat (2) @(posedge clk_dl);
    endtask
  
-@@ -2824,6 +2892,391 @@
+@@ -2824,6 +2893,483 @@
      end_run();
    endtask
  
@@ -775,20 +777,113 @@ diff -ruN a/tb/vcb_tb.sv b/tb/vcb_tb.sv
 +    end_run();
 +  endtask
 +
++  // Test mode
++
++  // One packet on every port, pass-through beats beside them, and every
++  // packet delivered once
++  task automatic mode_round(int round, string when);
++    int delivered_before [4];
++    int beats_held = u_pt.pending.size();
++    int beats_sent = u_pt.sent;
++    int beats_received = u_pt.received;
++    for (int p = 0; p < 4; p++) delivered_before[p] = intact_seen[p];
++    u_pt.send_percent = 50;
++    u_pt.ready_percent = 70;
++    for (int p = 0; p < 4; p++)
++      ing_plan[p].push_back(make_packet(p, 16 * p + 1, 60 + 37 * p + 3 * round, 3000 + 4 * round + p));
++    drain(100);
++
++    u_pt.send_percent = 0;
++    u_pt.ready_percent = 100;
++    core_wait(20);
++    beats_sent = u_pt.sent - beats_sent;
++    beats_received = u_pt.received - beats_received;
++    if (beats_sent == 0 || beats_received != beats_held + beats_sent || u_pt.pending.size() != 0)
++      fail($sformatf("pass-through took %0d beats and delivered %0d %s", beats_sent, beats_received, when));
++    for (int p = 0; p < 4; p++)
++      if (intact_seen[p] != delivered_before[p] + 1)
++        fail($sformatf("port %0d delivered %0d packets %s, expected 1", p, intact_seen[p] - delivered_before[p], when));
++    check_counters();
++    check_clean();
++  endtask
++
++  // With test_mode high the reset pins act on their domains directly, so a
++  // core reset clears ingN_ready and dl_valid at once instead of at the far
++  // side's second or third clock edge
++  task automatic test_mode_ports();
++    logic [31:0] value;
++    u_pt.send_percent = 0;
++    u_pt.ready_percent = 100;
++    test_mode = 1;
++    begin_run(600);
++    check_reset_values("after the resets in test mode");
++
++    // Register access
++    reg_write(A_SCID, 32'h3C);
++    reg_write(A_INSERT_ZONE, 32'h0000_A55A);
++    reg_write(A_INSERT_ZONE, 32'h0000_C300, 4'b0010);
++    reg_write(A_VC_CONFIG + 4 * 2, 32'h0801);
++    reg_write(A_IRQ_ENABLE, 32'hF);
++    reg_write(A_FRAME_TIMEOUT, 400);
++    reg_write(A_FLUSH_TIMEOUT, 100);
++    simple_mapping();
++    reg_expect(A_VERSION, VERSION_VALUE, "VERSION in test mode");
++    reg_expect(A_SCID, 32'h3C, "SCID in test mode");
++    reg_expect(A_INSERT_ZONE, 32'h0000_C35A, "INSERT_ZONE after a write of byte 1");
++    reg_expect(A_VC_CONFIG + 4 * 2, 32'h0801, "VC_CONFIG[2] in test mode");
++    reg_expect(A_APID_ENTRY + 16 * 3, 32'h8000_0031, "APID_ENTRY[3][0] in test mode");
++    reg_expect(A_IRQ_ENABLE, 32'hF, "IRQ_ENABLE in test mode");
++    irq_quiet = 1;
++    mode_round(0, "after the resets");
++
++    // Core reset alone
++    fork
++      core_reset();
++      begin
++        #0.1;
++        if (ing_ready != 0) fail($sformatf("ingN_ready %b as a core reset is asserted in test mode", ing_ready));
++        if (dl_valid) fail("dl_valid high as a core reset is asserted in test mode");
++        if (cmp_ready || mmc_valid) fail("pass-through handshake high as a core reset is asserted in test mode");
++      end
++    join
++    reg_read(A_STATUS, value);
++    if (!value[0]) fail("STATUS does not show the sweep right after a core reset in test mode");
++    reg_expect(A_SCID, 32'h3C, "SCID after a core reset");
++    wait_sweep();
++    mode_round(1, "after a core reset");
++
++    // Ingress reset alone
++    ingress_reset();
++    mode_round(2, "after an ingress reset");
++
++    // Downlink reset alone
++    downlink_reset();
++    mode_round(3, "after a downlink reset");
++
++    // Configuration reset alone. The APID tables are cleared, and APID 16p+1
++    // still goes to local channel 0 of its port.
++    irq_quiet = 0;
++    config_reset();
++    check_reset_values("after a configuration reset in test mode");
++    mode_round(4, "after a configuration reset");
++    end_run();
++  endtask
++
    // A run is one test, or several in turn (+test=ecc,scrub_hold), each from
    // a reset of every domain. One process per test keeps each one small
    // enough to compile quickly.
-@@ -2844,7 +3297,8 @@
+@@ -2844,7 +3390,9 @@
      end
      foreach (tests[i]) begin
        if (!(tests[i] inside {"workload", "packets", "reset_core", "reset_ing", "reset_dl_cfg", "reset_all", "ecc",
 -                             "short_flush", "classes", "full_buffer", "axi", "backpressure", "scrub_hold", "last_read", "log_meet", "log_words", "log_abort", "log_reset"})) begin
 +                             "short_flush", "classes", "full_buffer", "axi", "backpressure", "scrub_hold", "last_read", "log_meet", "log_words", "log_abort", "log_reset",
-+                             "dl_reset_gapless", "flush_cell_wait", "axi_response_wait", "reset_edges"})) begin
++                             "dl_reset_gapless", "flush_cell_wait", "axi_response_wait", "reset_edges",
++                             "test_mode_ports"})) begin
          test_name = list;
          fail($sformatf("unknown test %s", tests[i]));
        end
-@@ -2935,5 +3389,21 @@
+@@ -2935,5 +3483,25 @@
      @(test_start);
      if (selected == "log_reset") test_log_reset();
    end
@@ -808,11 +903,15 @@ diff -ruN a/tb/vcb_tb.sv b/tb/vcb_tb.sv
 +    @(test_start);
 +    if (selected == "reset_edges") test_reset_edges();
 +  end
++  initial forever begin
++    @(test_start);
++    if (selected == "test_mode_ports") test_mode_ports();
++  end
  
  endmodule
 diff -ruN a/tb/vcb_tb_pkg.sv b/tb/vcb_tb_pkg.sv
---- a/tb/vcb_tb_pkg.sv	2026-12-27 20:50:09.266086079 +0000
-+++ b/tb/vcb_tb_pkg.sv	2026-12-27 21:20:49.684447776 +0000
+--- a/tb/vcb_tb_pkg.sv	2026-12-27 22:29:51.814040749 +0000
++++ b/tb/vcb_tb_pkg.sv	2026-12-27 22:29:51.833105936 +0000
 @@ -61,6 +61,15 @@
    int log_clear_meetings = 0;
    int log_ties = 0;
