@@ -82,10 +82,8 @@ $(STAMPS)/finish.$(FINISH_HASH): | $(STAMPS)/route.$(ROUTE_HASH)
 
 # ECO on the routed design for the pins over a Liberty capacitance or slew
 # limit; the final layout is the eco variant's. Rerouting moves neighbouring
-# wires, so rounds repeat until one finds nothing to change (four at most:
-# on ECO 2's layout the third round still found one SRAM pin near its slew
-# limit).
-ECO_ROUNDS = 1 2 3 4
+# wires, so rounds repeat until one finds nothing to change (three at most).
+ECO_ROUNDS = 1 2 3
 $(STAMPS)/eco.$(ECO_HASH): | $(STAMPS)/finish.$(FINISH_HASH)
 	$(call run_stage,eco,mkdir -p $(RELEASE_FINAL) && \
 		cp $(RESULTS)/6_final.odb $(RELEASE_FINAL)/eco_input.odb && cp $(RESULTS)/6_final.sdc $(RELEASE_FINAL)/eco_input.sdc && \
@@ -93,7 +91,7 @@ $(STAMPS)/eco.$(ECO_HASH): | $(STAMPS)/finish.$(FINISH_HASH)
 			$(ORFS) FLOW_VARIANT=eco RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=6_eco_extract_$$round run && \
 			$(ORFS) FLOW_VARIANT=eco RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_eco_$$round run || exit 1; \
 			if grep -q "^ECO: nothing to change" $(FLOW_WORK)/logs/ihp-sg13g2/vcb/eco/6_eco_$$round.log; then break; fi; \
-			if [ $$round = 4 ]; then echo "ECO: violations remain after four rounds"; exit 1; fi; \
+			if [ $$round = 3 ]; then echo "ECO: violations remain after three rounds"; exit 1; fi; \
 			cp $(RELEASE_FINAL)/6_1_fill.odb $(RELEASE_FINAL)/eco_input.odb; \
 		done && \
 		cp $(RELEASE_FINAL)/eco_input.sdc $(RELEASE_FINAL)/6_final.sdc && \
