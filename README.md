@@ -26,111 +26,108 @@ design review, the protocol models and the verification page.
 ## Status
 
 RTL freeze is declared and the outline is fixed (die 2,366.88 x
-1,489.32 um, 3,525,041.7 um², a goal of the locked limits). Since the
-freeze the RTL lost the registers that synthesis had merged or recoded,
-each for a line of sign-off's `rtl` report (the specification lists them).
+1,489.32 um, 3,525,041.7 um², a goal of the locked limits). Three releases
+share that outline and the pins:
 
-Run release-1 built the design with `make signoff` as one command, from a
-clean checkout of commit c7f3a21 with an empty `build/`. `signoff run
-signoff/vcb.toml --record` on its final layout ended in **SIGNOFF PASS**,
-with every check passing in both modes (`func`, `shift`) at the slow and
-fast corners, and every own script in `make signoff` passed, the comparison
-of the timing models with flat timing included (largest difference 1.5 ps,
-where run rebuild-1 had 33.7 ps), with `signoff/pending` empty. The design is
-**signed off** at commit c7f3a21 (release 1.0). The rows that `signoff/pending`
-holds now are release 1.1's (below). `make signoff` from an empty
-`build/` at commits dc45fb3 (run clean-2) and e17a215 (run clean-3) signed
-release 1.0 off again with the same figures.
+| release | change | layout | sign-off | commit |
+|---|---|---|---|---|
+| 1.2 (ECO 2) | the reset and handshake repairs, on 1.1 | laid out anew from the patched RTL (run eco2-2, stopped in the ECO rounds) | **not signed off**: its layout stops in the ECO rounds on the routed design, so sign-off has not run on it | 5d912b3 (RTL and bench patches); run eco2-2 at 71d988c |
+| 1.1 (ECO 1) | the error log, on 1.0 | ECO on 1.0's final database (run eco1-1) | **not signed off**: SIGNOFF OPEN, `equiv` open under a `tool:` row | e17a215 |
+| 1.0 | | run release-1 | **SIGNOFF PASS** | c7f3a21 |
 
-Later commits add only the bench's `last_read` test, the formal proof of
-the `rid` survivor, documents and run records; no stage input of the flow
-changed, so their stage hashes are c7f3a21's. At commit 4e2a8f9 `signoff
-run --only design,bench,coverage,mutants` passed (19 of 20 control mutants
-caught, 29 of 30 over all), where the release run's draw, on the bench of
-c7f3a21, caught 18 of 20.
+Release 1.0 stays signed off (run release-1, and again in runs clean-2 and
+clean-3). Release 1.1 is declared at e17a215 and is not signed off. Release
+1.2's RTL and bench are closed: the four repairs, their directed tests that
+fail on release 1.1 and pass after, the test in test mode, and the
+documents that state the repaired behaviour (commits 71d988c and 5d912b3).
+Its layout is open (below).
 
-The rows below come from run release-1 (`make signoff` at commit c7f3a21
-from an empty `build/`; see `runs/release-1.rst`) and from the bench on the
-RTL.
+Open, in `signoff/pending`: `vcb_eco1:equiv` (a `tool:` row) and `vcb_eco1-release` for release 1.1, and `eco2-layout` for release 1.2.
 
-| target | specification | measured | run |
+## Release 1.2 (ECO 2, the reset and handshake repairs)
+
+Revision 1.2 repairs four rules of the specification and the interface
+specification that release 1.1 breaks:
+
+- After a downlink reset, the first frame paused for one `clk_dl` cycle at
+  word 2. The framer now takes a frame with cells only once the frame
+  reader holds its first data word.
+- At a channel's cell limit, a cell that had waited for its allocation was
+  flushed as soon as it was granted. A channel's idle timer now stays at 0
+  while it has no open cell.
+- The AXI slave took a write or a read while the response before it was
+  still waiting, and a read taken with such a write returned the old value.
+  `s_axi_awready`, `s_axi_wready` and `s_axi_arready` are now low from a
+  handshake until its response has been taken.
+- A reset of one domain changed `ingN_ready`, the downlink pins, the port
+  FIFO outputs that the packers sample and the framer's `ofifo_full`
+  between the receiving clock's edges. Each FIFO side now takes the other
+  domain's reset as data through its own reset synchronizer, on its
+  free-running clock, so `ingN_ready` and `dl_valid` fall two or three edges
+  of their own clock after `rst_core_n` is asserted.
+
+`VERSION` still reads 0x5643_0101, and nothing else is added. Release 1.0's
+RTL, bench, constraints and flow stay as they are. ECO 2's RTL and bench
+changes are patches in `eco/eco2/`, applied after ECO 1's to a copy in
+`build/eco2/src` (`make eco2-src`). The repair of the reset crossings
+changes the reset synchronizers of all five FIFO sides and the reset trees
+behind them, so ECO 2 is not copied into release 1.1's database: `make
+eco2-layout` lays the patched copy out anew into `build/flow_eco2/`, with
+release 1.0's flow, constraints, settings, floorplan, pin placement and ECO
+rounds. Its sign-off level is `vcb_eco2`, with the same locked limits
+(`signoff/vcb_eco2.toml`). `make signoff` builds and signs off release 1.0
+and ECO 2, and at this commit it stops in ECO 2's ECO rounds (below). ECO 1's own flow and checks (`make eco1`, `eco1-frozen-check`,
+`eco1-equiv-open`, `signoff-eco1`, `signoff/vcb_eco1.toml`) stay in the
+tree, outside `make signoff` and CI, and run at commit e17a215 (run
+clean-3); ECO 1's patches are still applied, since ECO 2 builds on them.
+
+Each repair has a directed test in `eco/eco2/tb.patch`, and `make
+eco2-bench-before` shows each failing on release 1.1's RTL:
+
+| test | release 1.1's RTL with the bench patch | repaired copy |
+|---|---|---|
+| `dl_reset_gapless` | FAIL: `dl_valid low for word 2 of frame 0 after downlink reset 158, 235.5 ns after the release` | PASS |
+| `flush_cell_wait` | FAIL: `flush timeout 300: a 57-byte idle packet follows the 7 bytes that waited for the cell after the limit` | PASS |
+| `axi_response_wait` | FAIL: `s_axi_awready high while the write taken at 5070.631 ns waits for its response` | PASS |
+| `reset_edges` | FAIL: `ingN_ready changed to 0000 8.661 ns after a rising clk_ing edge` | PASS |
+
+The rows below come from run eco2-2 (`make eco2-layout` from an empty
+`build/flow_eco2` with the stage inputs of commit 71d988c, which later
+commits keep; `runs/eco2-2.rst`), from CI at commit 71d988c and from
+sign-off's function checks on the patched RTL.
+
+| target (release 1.2) | specification | measured | run |
 |---|---|---|---|
-| downlink word rate (words per `dl_ready` cycle) | 1.0 | 1.0 (5,698 of 5,698) | bench `workload`, RTL |
-| die outline, fixed at RTL freeze | 3,524,000 to 3,526,000 um² | 3,525,041.7 um² (2,366.88 x 1,489.32 um) | release-1 |
-| utilization (cells and SRAMs) | 52% at the floorplan | 56.78% final | release-1 |
-| global-route overflow | 0 | 0 | release-1 |
-| setup after global route (flow's parasitics) | near 0 | -0.121 ns, one endpoint | release-1 |
-| detailed-route and antenna violations | 0 | 0 | release-1 |
-| setup slack, func, slow (sign-off) | 0 or better | +0.243 ns | release-1 |
-| hold slack, fast (sign-off) | 0 or better | +0.052 ns func, +0.022 ns shift | release-1 |
-| final netlist against the RTL (sign-off `rtl`) | every register paired | 7 of 7 items pass | release-1 |
-| DRC, LVS, antenna, electrical, IR, power (sign-off) | clean | pass | release-1 |
-| clock-network pin slew (own check, both modes) | 0.25 ns at most | 0.179 ns slow, 0.128 ns fast | release-1 |
-| clk_core insertion at slow | 3.0 ns at most | 2.687 ns | release-1 |
-| unscheduled clk_core registers' spread | 0.6 ns at most | 0.352 ns slow, 0.177 ns fast | release-1 |
-| clk_cfg mean against clk_core mean | within 0.3 ns | -0.263 ns | release-1 |
-| SRAM clock pins against plan (1.1 and 0.46 ns before the mean) | within 150 ps | -45 to +73 ps slow, -57 to +4 ps fast | release-1 |
-| hold at SRAM inputs (own report) | 0 or better | +0.261 ns slow, +0.118 ns fast | release-1 |
-| core reset recovery and removal (own report) | 0 or better | +4.94 / +1.59 ns slow, +6.81 / +0.61 ns fast | release-1 |
-| hold-buffer share of standard-cell area | under 8% | 0.15% | release-1 |
-| current density against the LEF's DC limits (estimate, vectorless) | ratio under 1 | 0.245 (VDD Metal1) | release-1 |
-| TopMetal2 | empty | empty | release-1 |
-| scan shift, every flop at its defined chain position | pass | 8 chains, 7,959 flops | release-1 |
-| four-state simulation: control outputs after reset, data outputs while valid, each reset alone under load | no unknown | pass on the RTL and the final netlist | release-1 (resets together); clean-3, commit e17a215, with the second part (each reset alone) |
-| timing models against flat timing (own check) | within 20 ps or 3% | largest 1.5 ps slow, 0.9 ps fast | release-1 |
-| power in the bench workload (sign-off `power`) | see the specification | 82.7 mW (estimate: typical corner, no glitch power) | release-1 |
+| downlink word rate (words per `dl_ready` cycle) | 1.0 | 1.0 (5,698 of 5,698) | sign-off `bench`, patched RTL, commit 5d912b3 |
+| directed tests on release 1.1's RTL (`make eco2-bench-before`) | each fails | 4 of 4 fail, each on a check of its own | CI, commit 71d988c |
+| bench on the patched RTL (sign-off `bench`; `make eco2-bench`, 17 runs) | pass | pass | commit 5d912b3 |
+| coverage and mutants (sign-off, patched RTL) | 90% lines and branches; 26 of 30 and 14 of 20 | pass; 29 of 30 and 19 of 20 (the two release survivors) | `--only coverage,mutants`, commit 5d912b3 |
+| four-state simulation of the patched RTL and of the globally placed netlist | no unknown | pass | CI, commit 71d988c |
+| floorplan, pins and chains on the globally placed design (own check) | release 1.0's rules | 44 of 44 rules pass; 8 chains of 1,001 to 1,002 flops | CI, commit 71d988c |
+| early sign-off on the globally placed database | pass | `lock`, `sdc`, `constrained`, `exceptions` pass | CI, commit 71d988c |
+| clock-domain crossings and structure (sign-off, on run eco2-1's globally routed database) | every crossing listed, with its structure | pass (8 of 8, 7 of 7) on the first form of the patch, before the reset synchronizer moved to `clk_ing` | eco2-1 |
+| global-route overflow | 0 | 0 | eco2-2 |
+| setup after global route (flow's parasitics) | near 0 | -0.00 ns | eco2-2 |
+| detailed-route violations | 0 | 0 | eco2-2 |
+| ECO rounds on the routed design end with nothing to change | within three rounds | **open**: the third round still finds one load pin at 2.66 ns against its slew limit of 2.507 ns | eco2-2 |
+| whole sign-off run of the final layout, own checks | SIGNOFF PASS, all pass | **not run**: make wrote no final layout | |
 
-Sign-off figures come from `signoff run signoff/vcb.toml` on the final
-layout, with parasitics extracted by the command itself. Clock figures come
-from the hand-off views (`make views`, one corner a session), SRAM-hold,
-reset and current-density figures from the project's own scripts on the
-same layout, extracted with the platform's rules; the current density rests
-on a vectorless activity of 0.2 per cycle and is an estimate. Excerpts of
-the reports are in `runs/release-1/`.
-
-Closed: the specification and review table, the protocol models, the
-reference model, the RTL (frozen, duplicate registers removed), the bench
-(twelve runs holding fourteen tests, PC4 and the reader's last-read case
-reached on purpose, coverage and mutants at their bars), the floorplan with
-its checks, port buffers beside their pins, the clock trees with the
-clock-path transition limit and the SRAM clock schedule, the reset trees,
-routing to GDS with a scripted ECO, every sign-off check in both modes, the
-hand-off views with their checks, and every own check (each seen to fail on
-its bad input in `tests/cases/`, in its `-selftest` target, or as a task
-of the `rid` proof).
-
-Listed, though no check fails: hold in shift mode at fast is +0.022 ns,
-at the downlink FIFO's read-pointer synchronizer, which in shift mode is
-timed between two branches of the one tester clock (13 ps thinner than in
-rebuild-1); the clk_cfg register mean sits 0.263 ns under the clk_core mean
-against a limit of 0.3 ns. Survivors of the mutant draw are listed on the
-verification page: the bank's `rid` without its reset is proved harmless by
-`make rid-reset` but stays a survivor of the draw, and `deq_fire` without
-its count check is argued, not proved. The `last_read` test leans on fixed
-latencies, and a build without the probe (as sign-off builds the bench)
-would pass without reaching its case if they changed. Sign-off's `rtl`
-check rests 302 of 25,976 compare points on random simulation, and its DRC
-did not check density.
-
-## Release 1.0
-
-Release 1.0 is declared at commit c7f3a21, the commit of run release-1.
-Releases are named by their commit.
-After `make signoff` had ended in SIGNOFF PASS with nothing open,
-`signoff run signoff/vcb.toml --release` in the same checkout, against the
-figures that `--record` had just written, ended in **SIGNOFF PASS** (see
-`runs/release-1.rst`, which also records a first `--release` run against
-rebuild-1's figures that failed only the record comparison). Nothing stays
-listed in `signoff/pending`. The weaknesses above are listed, not open
-items.
-
-The hand-off views are built by `make views` into `build/views/`: the GDS,
-the LEF abstract (read back against the GDS), netlists with and without
-supply pins, SPEF per corner, Liberty per mode and corner (each compared
-with flat timing), SDC per mode and the skew schedule. The integration
-notes describe each file and what the chip must provide around the block.
+Release 1.2 is **not signed off**. ECO 2's layout stops in the ECO rounds
+on the routed design: a net driven by an `sg13g2_a22oi_1` over about 500 um
+to five loads reaches 2.66 ns of slew at a load, against the Liberty limit
+of 2.507 ns, and the round's remedy, a buffer beside the load, leaves that
+buffer's input on the same slow net. The next step is a scripted round on
+the routed layout that buffers or sizes the driver of such a net, then
+`make signoff`. Listed beside it, though no check fails: the directed
+tests' reliance on fixed phases and latencies and `reset_edges` running in
+the local bench only (the verification page's known gaps), and
+`test_mode_ports` resetting only after the traffic has drained.
 
 ## Release 1.1 (ECO 1, the error log)
+
+Release 1.2 is to replace release 1.1, whose RTL it contains. Since commit
+71d988c, `make signoff` and CI leave ECO 1's level out. Its flow and checks
+below stay in the tree and run at commit e17a215.
 
 Revision 1.1 adds two read-only registers that hold the first corrected and
 the first uncorrectable error event since they were last cleared, with the
@@ -253,6 +250,107 @@ figures. Runs clean-1 (commit 2989c43), clean-2 (commit dc45fb3) and
 clean-3 (commit e17a215) built it again inside one `make signoff` from an
 empty `build/`, and all three ended in SIGNOFF PASS with `record` passing.
 
+## Release 1.0
+
+Run release-1 built the design with `make signoff` as one command, from a
+clean checkout of commit c7f3a21 with an empty `build/`. `signoff run
+signoff/vcb.toml --record` on its final layout ended in **SIGNOFF PASS**,
+with every check passing in both modes (`func`, `shift`) at the slow and
+fast corners, and every own script in `make signoff` passed, the comparison
+of the timing models with flat timing included (largest difference 1.5 ps,
+where run rebuild-1 had 33.7 ps), with `signoff/pending` empty. The design is
+**signed off** at commit c7f3a21 (release 1.0). The rows that `signoff/pending`
+holds now are release 1.1's and release 1.2's (above). `make signoff` from an empty
+`build/` at commits dc45fb3 (run clean-2) and e17a215 (run clean-3) signed
+release 1.0 off again with the same figures.
+
+Later commits add only the bench's `last_read` test, the formal proof of
+the `rid` survivor, documents and run records; no stage input of the flow
+changed, so their stage hashes are c7f3a21's. At commit 4e2a8f9 `signoff
+run --only design,bench,coverage,mutants` passed (19 of 20 control mutants
+caught, 29 of 30 over all), where the release run's draw, on the bench of
+c7f3a21, caught 18 of 20.
+
+The rows below come from run release-1 (`make signoff` at commit c7f3a21
+from an empty `build/`; see `runs/release-1.rst`) and from the bench on the
+RTL.
+
+| target | specification | measured | run |
+|---|---|---|---|
+| downlink word rate (words per `dl_ready` cycle) | 1.0 | 1.0 (5,698 of 5,698) | bench `workload`, RTL |
+| die outline, fixed at RTL freeze | 3,524,000 to 3,526,000 um² | 3,525,041.7 um² (2,366.88 x 1,489.32 um) | release-1 |
+| utilization (cells and SRAMs) | 52% at the floorplan | 56.78% final | release-1 |
+| global-route overflow | 0 | 0 | release-1 |
+| setup after global route (flow's parasitics) | near 0 | -0.121 ns, one endpoint | release-1 |
+| detailed-route and antenna violations | 0 | 0 | release-1 |
+| setup slack, func, slow (sign-off) | 0 or better | +0.243 ns | release-1 |
+| hold slack, fast (sign-off) | 0 or better | +0.052 ns func, +0.022 ns shift | release-1 |
+| final netlist against the RTL (sign-off `rtl`) | every register paired | 7 of 7 items pass | release-1 |
+| DRC, LVS, antenna, electrical, IR, power (sign-off) | clean | pass | release-1 |
+| clock-network pin slew (own check, both modes) | 0.25 ns at most | 0.179 ns slow, 0.128 ns fast | release-1 |
+| clk_core insertion at slow | 3.0 ns at most | 2.687 ns | release-1 |
+| unscheduled clk_core registers' spread | 0.6 ns at most | 0.352 ns slow, 0.177 ns fast | release-1 |
+| clk_cfg mean against clk_core mean | within 0.3 ns | -0.263 ns | release-1 |
+| SRAM clock pins against plan (1.1 and 0.46 ns before the mean) | within 150 ps | -45 to +73 ps slow, -57 to +4 ps fast | release-1 |
+| hold at SRAM inputs (own report) | 0 or better | +0.261 ns slow, +0.118 ns fast | release-1 |
+| core reset recovery and removal (own report) | 0 or better | +4.94 / +1.59 ns slow, +6.81 / +0.61 ns fast | release-1 |
+| hold-buffer share of standard-cell area | under 8% | 0.15% | release-1 |
+| current density against the LEF's DC limits (estimate, vectorless) | ratio under 1 | 0.245 (VDD Metal1) | release-1 |
+| TopMetal2 | empty | empty | release-1 |
+| scan shift, every flop at its defined chain position | pass | 8 chains, 7,959 flops | release-1 |
+| four-state simulation: control outputs after reset, data outputs while valid, each reset alone under load | no unknown | pass on the RTL and the final netlist | release-1 (resets together); clean-3, commit e17a215, with the second part (each reset alone) |
+| timing models against flat timing (own check) | within 20 ps or 3% | largest 1.5 ps slow, 0.9 ps fast | release-1 |
+| power in the bench workload (sign-off `power`) | see the specification | 82.7 mW (estimate: typical corner, no glitch power) | release-1 |
+
+Sign-off figures come from `signoff run signoff/vcb.toml` on the final
+layout, with parasitics extracted by the command itself. Clock figures come
+from the hand-off views (`make views`, one corner a session), SRAM-hold,
+reset and current-density figures from the project's own scripts on the
+same layout, extracted with the platform's rules; the current density rests
+on a vectorless activity of 0.2 per cycle and is an estimate. Excerpts of
+the reports are in `runs/release-1/`.
+
+Closed: the specification and review table, the protocol models, the
+reference model, the RTL (frozen, duplicate registers removed), the bench
+(twelve runs holding fourteen tests, PC4 and the reader's last-read case
+reached on purpose, coverage and mutants at their bars), the floorplan with
+its checks, port buffers beside their pins, the clock trees with the
+clock-path transition limit and the SRAM clock schedule, the reset trees,
+routing to GDS with a scripted ECO, every sign-off check in both modes, the
+hand-off views with their checks, and every own check (each seen to fail on
+its bad input in `tests/cases/`, in its `-selftest` target, or as a task
+of the `rid` proof).
+
+Listed, though no check fails: hold in shift mode at fast is +0.022 ns,
+at the downlink FIFO's read-pointer synchronizer, which in shift mode is
+timed between two branches of the one tester clock (13 ps thinner than in
+rebuild-1); the clk_cfg register mean sits 0.263 ns under the clk_core mean
+against a limit of 0.3 ns. Survivors of the mutant draw are listed on the
+verification page: the bank's `rid` without its reset is proved harmless by
+`make rid-reset` but stays a survivor of the draw, and `deq_fire` without
+its count check is argued, not proved. The `last_read` test leans on fixed
+latencies, and a build without the probe (as sign-off builds the bench)
+would pass without reaching its case if they changed. Sign-off's `rtl`
+check rests 302 of 25,976 compare points on random simulation, and its DRC
+did not check density.
+
+
+Release 1.0 is declared at commit c7f3a21, the commit of run release-1.
+Releases are named by their commit.
+After `make signoff` had ended in SIGNOFF PASS with nothing open,
+`signoff run signoff/vcb.toml --release` in the same checkout, against the
+figures that `--record` had just written, ended in **SIGNOFF PASS** (see
+`runs/release-1.rst`, which also records a first `--release` run against
+rebuild-1's figures that failed only the record comparison). Nothing stays
+listed in `signoff/pending`. The weaknesses above are listed, not open
+items.
+
+The hand-off views are built by `make views` into `build/views/`: the GDS,
+the LEF abstract (read back against the GDS), netlists with and without
+supply pins, SPEF per corner, Liberty per mode and corner (each compared
+with flat timing), SDC per mode and the skew schedule. The integration
+notes describe each file and what the chip must provide around the block.
+
 ## Tools
 
 The project needs these installed tools: the `signoff` command (the
@@ -265,8 +363,12 @@ and rumur for the protocol models. The IHP SG13G2 kit is read from `$PDK_ROOT`.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command, in two groups side by side: the flow through global placement with the floorplan checks and their bad inputs, the four-state simulation of the placed netlist and the early sign-off run; and the model tests, the four-state simulation and its bad input, the `rid` proof, sign-off `lock`, `design` and `bench` of release 1.0, then ECO 1's patched copy, model tests, four-state simulation, queue proof, and sign-off `lock`, `design`, `bench`, `coverage` and `mutants` of level `vcb_eco1` |
+| `make ci` | the test command, in two groups side by side: ECO 2's flow through global placement with the floorplan checks and their bad inputs, the four-state simulation of the placed netlist and the early sign-off run, then release 1.0's flow through the floorplan and its early sign-off run; and the model tests, the four-state simulation and its bad input, the `rid` proof, sign-off `lock`, `design` and `bench` of release 1.0, ECO 1's patched copy and the queue proof, then ECO 2's patched copy, model tests, four-state simulation, its directed tests on release 1.1's RTL, and sign-off `lock`, `design`, `bench`, `coverage` and `mutants` of level `vcb_eco2` |
 | `make bench` | the twelve bench runs of release 1.0 in Verilator; `make bench-selftest` runs `scrub_hold` and `last_read` on their bad inputs |
+| `make eco2-src`, `eco2-bench`, `eco2-model`, `eco2-xcheck` | ECO 1's and then ECO 2's patches applied to a copy in `build/eco2/src`, and its sixteen bench runs, model tests and four-state simulation there |
+| `make eco2-bench-before` | ECO 2's four directed tests on release 1.1's RTL with the bench patch; each must end in a failed check (`eco2-bench-before-selftest` shows the judgement failing on the repaired copy) |
+| `make eco2-layout` | ECO 2's layout: release 1.0's flow and ECO rounds on the patched copy into `build/flow_eco2/`; its final layout is `build/flow_eco2/results/ihp-sg13g2/vcb/eco/6_final.*` |
+| `make eco2-own-TARGET` | an own check or view target (`views`, `checks`, `reset-timing`, `scan-shift`, `xcheck-netlist`, `clock-schedule-final`, `sram-hold-final`, `layout-image` and their `-selftest` targets) on ECO 2's layout, with outputs in `build/*_eco2` |
 | `make eco1-src`, `eco1-bench`, `eco1-model`, `eco1-xcheck` | ECO 1's patches applied to a copy in `build/eco1/src`, and its bench, model tests and four-state simulation there |
 | `make eco1-bench-selftest` | each directed test of the error log on a copy of the RTL patch with its case broken (eight bugs, about 40 CPU-minutes, outside CI) |
 | `make eco1-queue` | the proof of the frame reader's queue of reads in flight, with its bad input (SymbiYosys) |
@@ -275,8 +377,8 @@ and rumur for the protocol models. The IHP SG13G2 kit is read from `$PDK_ROOT`.
 | `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `finish` | release 1.0's flow stages into `build/flow/` |
 | `make eco` | release 1.0's ECO rounds on the routed design; its final layout is `build/flow/results/ihp-sg13g2/vcb/eco/6_final.*` |
 | `make eco1` | ECO 1 on release 1.0's final layout (resynthesis of the patched RTL, cone copy, placement, clock, scan, repair, routing, fill, GDS), then a round on the routed layout that buffers new loads on release nets short of slack; its final layout is `build/flow/results/ihp-sg13g2/vcb/eco1/6_final.*` |
-| `make views` | hand-off views of release 1.1 into `build/views_eco1/` (`VARIANT=eco` gives release 1.0's in `build/views/`): GDS, LEF (read back against the GDS), netlists, SPEF per corner, Liberty per mode and corner (compared with flat timing), SDC per mode, the skew schedule; `make lef-pins` compares the two abstracts' pins |
-| `make signoff` | both levels: release 1.0's stages, then `signoff run signoff/vcb.toml` with its own checks, and beside it ECO 1's stage, `signoff run signoff/vcb_eco1.toml` (`SIGNOFF_RECORD=--record` renews its figures) with its own checks, then `lef-pins`; `signoff-release` and `signoff-eco1` run one level |
+| `make views` | hand-off views of release 1.1 into `build/views_eco1/` (`VARIANT=eco` gives release 1.0's in `build/views/`, `make eco2-own-views` release 1.2's in `build/views_eco2/`): GDS, LEF (read back against the GDS), netlists, SPEF per corner, Liberty per mode and corner (compared with flat timing), SDC per mode, the skew schedule; `make lef-pins` compares release 1.2's abstract's pins with release 1.0's (`LEF_PINS_AFTER=build/views_eco1/vcb.lef` for release 1.1's) |
+| `make signoff` | both levels side by side: release 1.0's stages (at low priority) and `signoff run signoff/vcb.toml` with its own checks, and ECO 2's layout and `signoff run signoff/vcb_eco2.toml` (`SIGNOFF_RECORD=--record` renews its figures) with its own checks, then `lef-pins`; `signoff-release` and `signoff-eco2` run one level, and `signoff-eco1` runs ECO 1's level, which `make signoff` leaves out |
 | `make checks`, `reset-timing`, `scan-shift`, `xcheck`, `xcheck-netlist`, `clock-schedule-final`, `sram-hold-final` | the own checks one by one, on ECO 1's layout (`VARIANT=eco` for release 1.0's); each has a `-selftest` target or a bad input in `tests/cases/` |
 | `make rid-reset` | the proof that the banks' read-result number needs no reset of its own, with its two bad inputs (SymbiYosys) |
 | `python3 -m pytest -q tests` | the reference model's tests |
@@ -284,6 +386,10 @@ and rumur for the protocol models. The IHP SG13G2 kit is read from `$PDK_ROOT`.
 `build/` holds every result and is not committed.
 
 CI (`.ci/run` in a fresh clone with an empty HOME) passed on commit
+71d988c in 33 minutes (1,969 s) on four threads at low priority, beside
+ECO 2's layout on eight threads; its flow group now runs ECO 2's flow
+through global placement and release 1.0's through the floorplan. Before
+that, CI passed on commit
 5a8e796 in 16 minutes (971 s) on four threads, alone, and on e17a215, whose
 four-state simulation has the second part with each reset alone, in 19
 minutes (1,124 s) beside the first minutes of run clean-3's build on eight
