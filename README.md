@@ -35,8 +35,8 @@ share that outline and the pins:
 | 1.1 (ECO 1) | the error log, on 1.0 | ECO on 1.0's final database (run eco1-1) | **not signed off**: SIGNOFF OPEN, `equiv` open under a `tool:` row | e17a215 |
 | 1.0 | | run release-1 | **SIGNOFF PASS** | c7f3a21 |
 
-Release 1.0 stays signed off (run release-1, and again in runs clean-2 and
-clean-3). Release 1.1 is declared at e17a215 and is not signed off. Release
+Release 1.0 stays signed off (run release-1, and again in runs clean-2,
+clean-3 and clean-4). Release 1.1 is declared at e17a215 and is not signed off. Release
 1.2's RTL and bench are closed: the four repairs, their directed tests that
 fail on release 1.1 and pass after, the test in test mode, and the
 documents that state the repaired behaviour (commits 71d988c and 5d912b3).
@@ -241,6 +241,11 @@ writes rather than the database; sign-off's DRC reads the SRAMs as black
 boxes and did not check density; the four-state simulation resets each
 domain alone once, at one moment each, under a moderate load, and does not
 simulate scan mode.
+
+Run clean-4 (`runs/clean-4.rst`) built release 1.0's level once more from
+an empty `build/` with `make eco`, at low priority beside ECO 2's layout,
+with the same stage stamps, and `make signoff-release` on it ended in
+SIGNOFF PASS (31 checks, `record` 19 of 19) with every own script passing.
 
 Release 1.0's level still signs off on the same build: run rebuild-2
 rebuilt its stages from an empty `build/` at commit d83e763 (byte for byte
