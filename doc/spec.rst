@@ -1482,8 +1482,13 @@ receiving clock's edges. This covers the write side of the port FIFOs
 (``rst_ing_n`` on ``clk_core``, which the packers sample), the output FIFO's
 write side (``rst_dl_n`` on ``clk_core``, which gives the framer's
 ``ofifo_full`` and its clock-gate enable) and its read side (``rst_core_n``
-on ``clk_dl``, which gives the downlink pins). In ``test_mode`` both reset
-inputs pass straight through, as before.
+on ``clk_dl``, which gives the downlink pins). The synchronizers run on the
+free-running clocks, so that a side whose clock is gated (a port's write
+side while the instrument is idle) still sees the reset. The four port
+FIFOs share one synchronizer for their write sides (``u_rst_port_ing``) and
+one for their read sides (``u_rst_port``), which also keeps synthesis from
+merging four identical copies. In ``test_mode`` both reset inputs pass
+straight through, as before.
 
 How the change is built
 -----------------------
@@ -1491,7 +1496,7 @@ How the change is built
 Release 1.0's RTL, bench, model, constraints and flow stay as they are.
 ECO 2's RTL and bench changes are patches in ``eco/eco2/``, which ``make
 eco2-src`` applies after ECO 1's patches to a copy in ``build/eco2/src/``.
-The reset synchronizers of all five FIFO sides change, with the reset trees
+The reset synchronizers of every FIFO side change, with the reset trees
 behind them, so the change is not copied into release 1.1's database.
 Instead ``make eco2-layout`` lays the patched copy out anew into
 ``build/flow_eco2/``, with release 1.0's flow, constraints, settings,

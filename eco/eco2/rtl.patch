@@ -1,7 +1,7 @@
-diff -ruN a/rtl/dl_out.sv b/rtl/dl_out.sv
+diff -ruN a/rtl/dl_out.sv c/rtl/dl_out.sv
 --- a/rtl/dl_out.sv	2026-12-27 20:12:34.290075982 +0000
-+++ b/rtl/dl_out.sv	2026-12-27 21:25:08.622885740 +0000
-@@ -26,9 +26,12 @@
++++ c/rtl/dl_out.sv	2026-12-28 01:19:53.381721120 +0000
+@@ -26,28 +26,39 @@
    logic        wr_side_up;
    logic [32:0] rd_data;
  
@@ -15,15 +15,37 @@ diff -ruN a/rtl/dl_out.sv b/rtl/dl_out.sv
      .test_mode  (test_mode),
      .rst_out_n  (rd_side_rst_n),
      .srst_out_n ()
-@@ -40,6 +43,7 @@
+   );
+ 
++  // The downlink reset reaches the write side on a clk_core edge, because
++  // the framer, which it does not reset, reads ofifo_full
++  vcb_reset_sync u_wr_rst (
++    .clk        (clk_core),
++    .rst_n      (rst_core_n),
++    .far_rst_n  (rst_dl_n),
++    .test_mode  (test_mode),
++    .rst_out_n  (wr_side_rst_n),
++    .srst_out_n ()
++  );
++
+   vcb_async_fifo #(
+     .WIDTH (33),
+     .DEPTH (32)
    ) u_fifo (
-     .test_mode     (test_mode),
+-    .test_mode     (test_mode),
      .wr_clk        (clk_core),
-+    .wr_reset_clk  (clk_core),
-     .wr_rst_n      (rst_core_n),
+-    .wr_rst_n      (rst_core_n),
      .wr_allow      (1'b1),
      .wr_valid      (ofifo_push),
-@@ -58,10 +62,10 @@
+     .wr_ready      (wr_ready),
+     .wr_data       (ofifo_data),
+     .wr_side_rst_n (wr_side_rst_n),
+     .rd_clk        (clk_dl),
+-    .rd_rst_n      (rst_dl_n),
+     .rd_side_rst_n (rd_side_rst_n),
+     .rd_valid      (dl_valid),
+     .rd_ready      (dl_ready),
+@@ -58,10 +69,10 @@
    assign dl_sof = rd_data[32];
    assign dl_data = rd_data[31:0];
  
@@ -38,9 +60,9 @@ diff -ruN a/rtl/dl_out.sv b/rtl/dl_out.sv
    vcb_sync2 u_wr_side_sync (
      .clk   (clk_core),
      .rst_n (rst_core_n),
-diff -ruN a/rtl/framer.sv b/rtl/framer.sv
+diff -ruN a/rtl/framer.sv c/rtl/framer.sv
 --- a/rtl/framer.sv	2026-12-27 20:12:34.290229553 +0000
-+++ b/rtl/framer.sv	2026-12-27 20:13:10.490602896 +0000
++++ c/rtl/framer.sv	2026-12-28 01:19:53.163830805 +0000
 @@ -77,6 +77,7 @@
    logic [15:0]            crc_half;
    logic [COUNT_SEL_W-1:0] count_select;
@@ -69,9 +91,9 @@ diff -ruN a/rtl/framer.sv b/rtl/framer.sv
    assign fr_abort = abort;
    assign fw_ready = from_stream & take_data;
    assign ofifo_push = push;
-diff -ruN a/rtl/ing_packer.sv b/rtl/ing_packer.sv
+diff -ruN a/rtl/ing_packer.sv c/rtl/ing_packer.sv
 --- a/rtl/ing_packer.sv	2026-12-27 20:12:34.290296504 +0000
-+++ b/rtl/ing_packer.sv	2026-12-27 20:13:10.491108949 +0000
++++ c/rtl/ing_packer.sv	2026-12-28 01:19:53.163949173 +0000
 @@ -394,8 +394,9 @@
            end
          end
@@ -84,20 +106,46 @@ diff -ruN a/rtl/ing_packer.sv b/rtl/ing_packer.sv
            ch_timer[i] <= '0;
            ch_due[i] <= 1'b0;
          end else begin
-diff -ruN a/rtl/ing_port.sv b/rtl/ing_port.sv
+diff -ruN a/rtl/ing_port.sv c/rtl/ing_port.sv
 --- a/rtl/ing_port.sv	2026-12-27 20:12:34.290428107 +0000
-+++ b/rtl/ing_port.sv	2026-12-27 21:25:08.621008349 +0000
-@@ -99,6 +99,7 @@
++++ c/rtl/ing_port.sv	2026-12-28 01:19:53.382836254 +0000
+@@ -14,7 +14,7 @@
+   input  logic                          fifo_rd_rst_n,
+   input  logic                          ing_up,
+   input  logic                          core_ready,
+-  input  logic                          test_mode,
++  input  logic                          fifo_wr_rst_n,
+   input  logic                          scan_en,
+ 
+   // Instrument stream
+@@ -62,7 +62,6 @@
+   logic        fifo_valid;
+   logic        fifo_ready;
+   logic [16:0] fifo_data;
+-  logic        fifo_wr_rst_n;
+   logic        packer_busy;
+ 
+   // Instrument side. The gates also run while their domain is in reset, so
+@@ -97,16 +96,13 @@
+     .WIDTH (17),
+     .DEPTH (16)
    ) u_fifo (
-     .test_mode     (test_mode),
+-    .test_mode     (test_mode),
      .wr_clk        (gclk_ing),
-+    .wr_reset_clk  (clk_ing),
-     .wr_rst_n      (rst_ing_n),
+-    .wr_rst_n      (rst_ing_n),
      .wr_allow      (core_ready_ing),
      .wr_valid      (parser_valid),
-diff -ruN a/rtl/regs.sv b/rtl/regs.sv
+     .wr_ready      (ing_ready),
+     .wr_data       (parser_data),
+     .wr_side_rst_n (fifo_wr_rst_n),
+     .rd_clk        (clk_core),
+-    .rd_rst_n      (rst_core_n),
+     .rd_side_rst_n (fifo_rd_rst_n),
+     .rd_valid      (fifo_valid),
+     .rd_ready      (fifo_ready),
+diff -ruN a/rtl/regs.sv c/rtl/regs.sv
 --- a/rtl/regs.sv	2026-12-27 20:12:34.290141126 +0000
-+++ b/rtl/regs.sv	2026-12-27 20:13:10.493091007 +0000
++++ c/rtl/regs.sv	2026-12-28 01:19:53.163716965 +0000
 @@ -154,16 +154,21 @@
    logic        aw_full_next;
    logic        w_full_next;
@@ -135,9 +183,9 @@ diff -ruN a/rtl/regs.sv b/rtl/regs.sv
  
        if (do_write) begin
          s_axi_bvalid <= 1'b1;
-diff -ruN a/rtl/vcb.sv b/rtl/vcb.sv
+diff -ruN a/rtl/vcb.sv c/rtl/vcb.sv
 --- a/rtl/vcb.sv	2026-12-27 20:12:34.290956010 +0000
-+++ b/rtl/vcb.sv	2026-12-27 20:13:10.483400944 +0000
++++ c/rtl/vcb.sv	2026-12-28 01:19:58.025621043 +0000
 @@ -84,6 +84,7 @@
    vcb_reset_sync u_rst_core (
      .clk        (clk_core),
@@ -170,15 +218,24 @@ diff -ruN a/rtl/vcb.sv b/rtl/vcb.sv
      .test_mode  (test_mode),
      .rst_out_n  (dl_rst_n),
      .srst_out_n ()
-@@ -222,14 +226,17 @@
+@@ -218,23 +222,39 @@
+   logic                               ofifo_full;
+   logic                               dl_in_reset;
+ 
+-  // Core side of the port FIFOs
++  // Port FIFO resets
    //
-   // The four ports share clk_core and both resets, so one reset synchronizer
-   // serves all four FIFOs' read sides, and one flag each tells the packers
+-  // The four ports share clk_core and both resets, so one reset synchronizer
+-  // serves all four FIFOs' read sides, and one flag each tells the packers
 -  // that the ingress side is up and the ports that the core is ready.
-+  // that the ingress side is up and the ports that the core is ready. The
-+  // ingress reset reaches the read sides on a clk_core edge, because the
-+  // packers, which it does not reset, sample the FIFO outputs.
++  // The four ports share both clocks and both resets, so one reset
++  // synchronizer serves all four FIFOs' write sides and one their read sides,
++  // and one flag each tells the packers that the ingress side is up and the
++  // ports that the core is ready. Each side takes the other domain's reset
++  // on its own clock's edge, because logic that the reset leaves running
++  // samples its outputs (the instrument and the parser, the packers).
    logic port_fifo_rst_n;
++  logic port_fifo_wr_rst_n;
    logic port_ing_up;
    logic port_core_ready;
  
@@ -190,10 +247,62 @@ diff -ruN a/rtl/vcb.sv b/rtl/vcb.sv
      .test_mode  (test_mode),
      .rst_out_n  (port_fifo_rst_n),
      .srst_out_n ()
-diff -ruN a/rtl/vcb_async_fifo.sv b/rtl/vcb_async_fifo.sv
+   );
+ 
++  // The write sides run on clk_ing, which is not gated, so that the core
++  // reset reaches an idle port too
++  vcb_reset_sync u_rst_port_ing (
++    .clk        (clk_ing),
++    .rst_n      (ing_rst_n),
++    .far_rst_n  (core_rst_n),
++    .test_mode  (test_mode),
++    .rst_out_n  (port_fifo_wr_rst_n),
++    .srst_out_n ()
++  );
++
+   // The FIFO read side stays in reset for the whole of an ingress reset, so
+   // its reset, taken through a synchronizer, tells the packers to pad a cut
+   // packet.
+@@ -265,7 +285,7 @@
+     .fifo_rd_rst_n (port_fifo_rst_n),
+     .ing_up        (port_ing_up),
+     .core_ready    (port_core_ready),
+-    .test_mode     (test_mode),
++    .fifo_wr_rst_n (port_fifo_wr_rst_n),
+     .scan_en       (scan_en),
+     .ing_valid     (ing0_valid),
+     .ing_ready     (ing0_ready),
+@@ -305,7 +325,7 @@
+     .fifo_rd_rst_n (port_fifo_rst_n),
+     .ing_up        (port_ing_up),
+     .core_ready    (port_core_ready),
+-    .test_mode     (test_mode),
++    .fifo_wr_rst_n (port_fifo_wr_rst_n),
+     .scan_en       (scan_en),
+     .ing_valid     (ing1_valid),
+     .ing_ready     (ing1_ready),
+@@ -345,7 +365,7 @@
+     .fifo_rd_rst_n (port_fifo_rst_n),
+     .ing_up        (port_ing_up),
+     .core_ready    (port_core_ready),
+-    .test_mode     (test_mode),
++    .fifo_wr_rst_n (port_fifo_wr_rst_n),
+     .scan_en       (scan_en),
+     .ing_valid     (ing2_valid),
+     .ing_ready     (ing2_ready),
+@@ -385,7 +405,7 @@
+     .fifo_rd_rst_n (port_fifo_rst_n),
+     .ing_up        (port_ing_up),
+     .core_ready    (port_core_ready),
+-    .test_mode     (test_mode),
++    .fifo_wr_rst_n (port_fifo_wr_rst_n),
+     .scan_en       (scan_en),
+     .ing_valid     (ing3_valid),
+     .ing_ready     (ing3_ready),
+diff -ruN a/rtl/vcb_async_fifo.sv c/rtl/vcb_async_fifo.sv
 --- a/rtl/vcb_async_fifo.sv	2026-12-27 20:12:34.291067706 +0000
-+++ b/rtl/vcb_async_fifo.sv	2026-12-27 21:25:14.030868345 +0000
-@@ -1,12 +1,16 @@
++++ c/rtl/vcb_async_fifo.sv	2026-12-28 01:19:53.380992446 +0000
+@@ -1,30 +1,28 @@
  // Asynchronous FIFO with Gray-coded pointers and a registered read port.
 -// Both sides are reset from the AND of both domains' resets, so a reset on
 -// either side clears the whole FIFO and the other side shows empty (read) or
@@ -203,49 +312,61 @@ diff -ruN a/rtl/vcb_async_fifo.sv b/rtl/vcb_async_fifo.sv
 -// and one pair of resets and so one synchronizer. The read port is a register
 -// loaded from the array when the synchronized write pointer shows data, and
 -// wr_ready is registered and also held low while wr_allow is low.
-+// Each side is reset at once by its own domain's reset and, two edges of its
-+// own clock later, by the other domain's, so a reset on either side clears
-+// the whole FIFO, the other side shows empty (read) or not ready (write)
-+// until both are out of reset, and a reset of one domain changes the other
-+// side's outputs only on that side's clock edges. The write side has its own
-+// synchronizer, on wr_reset_clk, the free-running form of wr_clk, because a
-+// gated wr_clk may be off when the other domain is reset. The read side's
-+// reset (rd_side_rst_n) comes in already synchronized to rd_clk in the same
-+// way, because the four port FIFOs share one read clock and one pair of
-+// resets and so one synchronizer. The read port is a register loaded from
-+// the array when the synchronized write pointer shows data, and wr_ready is
-+// registered and also held low while wr_allow is low.
++// Both sides take their resets already synchronized to their own clocks
++// (wr_side_rst_n, rd_side_rst_n), each asserted at once by its own domain's
++// reset and two edges later by the other domain's. A reset on either side
++// therefore clears the whole FIFO, the other side shows empty (read) or not
++// ready (write) until both are out of reset, and a reset of one domain
++// changes the other side's outputs only on that side's clock edges. The
++// synchronizers sit outside, because the four port FIFOs share their clocks
++// and resets and so share one synchronizer a side. The read port is a
++// register loaded from the array when the synchronized write pointer shows
++// data, and wr_ready is registered and also held low while wr_allow is low.
  module vcb_async_fifo #(
    parameter int WIDTH = 18,
    parameter int DEPTH = 16
-@@ -15,6 +19,7 @@
- 
+ ) (
+-  input  logic             test_mode,
+-
    // Write side
    input  logic             wr_clk,
-+  input  logic             wr_reset_clk,
-   input  logic             wr_rst_n,
+-  input  logic             wr_rst_n,
    input  logic             wr_allow,
    input  logic             wr_valid,
-@@ -36,13 +41,10 @@
+   output logic             wr_ready,
+   input  logic [WIDTH-1:0] wr_data,
+-  output logic             wr_side_rst_n,
++  input  logic             wr_side_rst_n,
+ 
+   // Read side
+   input  logic             rd_clk,
+-  input  logic             rd_rst_n,
+   input  logic             rd_side_rst_n,
+   output logic             rd_valid,
+   input  logic             rd_ready,
+@@ -35,19 +33,6 @@
+ 
    logic [WIDTH-1:0] mem [DEPTH];
  
-   // Write side reset
+-  // Write side reset
 -  logic both_rst_n;
 -
 -  assign both_rst_n = wr_rst_n & rd_rst_n;
 -
-   vcb_reset_sync u_wr_rst (
+-  vcb_reset_sync u_wr_rst (
 -    .clk        (wr_clk),
 -    .rst_n      (both_rst_n),
-+    .clk        (wr_reset_clk),
-+    .rst_n      (wr_rst_n),
-+    .far_rst_n  (rd_rst_n),
-     .test_mode  (test_mode),
-     .rst_out_n  (wr_side_rst_n),
-     .srst_out_n ()
-diff -ruN a/rtl/vcb_reset_sync.sv b/rtl/vcb_reset_sync.sv
+-    .test_mode  (test_mode),
+-    .rst_out_n  (wr_side_rst_n),
+-    .srst_out_n ()
+-  );
+-
+   // Write pointer. A Gray code's top bit is the binary count's, so only the
+   // lower bits are held as Gray.
+   logic [AW:0] wr_bin;
+diff -ruN a/rtl/vcb_reset_sync.sv c/rtl/vcb_reset_sync.sv
 --- a/rtl/vcb_reset_sync.sv	2026-12-27 20:12:34.291303917 +0000
-+++ b/rtl/vcb_reset_sync.sv	2026-12-27 20:13:10.480701163 +0000
++++ c/rtl/vcb_reset_sync.sv	2026-12-28 01:19:53.164971847 +0000
 @@ -1,7 +1,11 @@
 -// Reset synchronizer with test-mode bypass and a fully synchronous copy
 +// Reset synchronizer with test-mode bypass and a fully synchronous copy.

@@ -62,15 +62,16 @@ specification that release 1.1 breaks:
 - A reset of one domain changed `ingN_ready`, the downlink pins, the port
   FIFO outputs that the packers sample and the framer's `ofifo_full`
   between the receiving clock's edges. Each FIFO side now takes the other
-  domain's reset as data through its own reset synchronizer, on its
-  free-running clock, so `ingN_ready` and `dl_valid` fall two or three edges
+  domain's reset as data through the reset synchronizer of its side, on its
+  free-running clock (one for the four port FIFOs' write sides and one for
+  their read sides), so `ingN_ready` and `dl_valid` fall two or three edges
   of their own clock after `rst_core_n` is asserted.
 
 `VERSION` still reads 0x5643_0101, and nothing else is added. Release 1.0's
 RTL, bench, constraints and flow stay as they are. ECO 2's RTL and bench
 changes are patches in `eco/eco2/`, applied after ECO 1's to a copy in
 `build/eco2/src` (`make eco2-src`). The repair of the reset crossings
-changes the reset synchronizers of all five FIFO sides and the reset trees
+changes the reset synchronizers of every FIFO side and the reset trees
 behind them, so ECO 2 is not copied into release 1.1's database: `make
 eco2-layout` lays the patched copy out anew into `build/flow_eco2/`, with
 release 1.0's flow, constraints, settings, floorplan, pin placement and ECO
@@ -372,7 +373,7 @@ and rumur for the protocol models. The IHP SG13G2 kit is read from `$PDK_ROOT`.
 | `make bench` | the twelve bench runs of release 1.0 in Verilator; `make bench-selftest` runs `scrub_hold` and `last_read` on their bad inputs |
 | `make eco2-src`, `eco2-bench`, `eco2-model`, `eco2-xcheck` | ECO 1's and then ECO 2's patches applied to a copy in `build/eco2/src`, and its sixteen bench runs, model tests and four-state simulation there |
 | `make eco2-bench-before` | ECO 2's four directed tests on release 1.1's RTL with the bench patch; each must end in a failed check (`eco2-bench-before-selftest` shows the judgement failing on the repaired copy) |
-| `make eco2-layout` | ECO 2's layout: release 1.0's flow and ECO rounds on the patched copy into `build/flow_eco2/`; its final layout is `build/flow_eco2/results/ihp-sg13g2/vcb/eco/6_final.*` |
+| `make eco2-layout` | ECO 2's layout: release 1.0's flow and ECO rounds on the patched copy into `build/flow_eco2/`; its final layout is `build/flow_eco2/results/ihp-sg13g2/vcb/eco/6_final.*` (at this commit the ECO rounds stop after three, so it fails there) |
 | `make eco2-own-TARGET` | an own check or view target (`views`, `checks`, `reset-timing`, `scan-shift`, `xcheck-netlist`, `clock-schedule-final`, `sram-hold-final`, `layout-image` and their `-selftest` targets) on ECO 2's layout, with outputs in `build/*_eco2` |
 | `make eco1-src`, `eco1-bench`, `eco1-model`, `eco1-xcheck` | ECO 1's patches applied to a copy in `build/eco1/src`, and its bench, model tests and four-state simulation there |
 | `make eco1-bench-selftest` | each directed test of the error log on a copy of the RTL patch with its case broken (eight bugs, about 40 CPU-minutes, outside CI) |
