@@ -70,11 +70,31 @@ parasitics and the extracted wires pushed over. The fix is to buffer or
 size the driver of such a net (a scripted round on the routed layout, as
 ECO 1's ``eco1_round`` is), which was not written in this run.
 
-What was not done
------------------
+A sign-off try on a hand-written layout
+---------------------------------------
 
 The ECO stage has no stamp, so ``signoff run signoff/vcb_eco2.toml`` and
 the own checks of ``make signoff-eco2`` have not run on a layout that make
-built. A final layout was written by hand from the fourth round's output
-(``do-6_report`` and ``do-gds``) only to try sign-off on it, and that run
-had not ended when this record was written.
+built. To see the other checks, a final layout was written by hand from the
+fourth round's output (``do-6_report`` and ``do-gds``, 57% utilization),
+and ``signoff run signoff/vcb_eco2.toml -j 9 --out
+build/signoff/vcb_eco2_try`` was run on it from 00:55. Slack, equivalence,
+crossings, structure, frozen, clocks, gatesim, power, IR, routing, antenna,
+LVS, mutants and coverage passed. Two checks failed::
+
+    FAIL  electrical   17 of 19 items passed, 224 s
+            fail slew/func/slow_1p08V_125C: 11 pins over; worst eco_slew_030207/A 2.747 ns (at most 2.507), ANTENNA_5/A 2.747 ns (at most 2.507)
+    FAIL  rtl          4 of 6 items passed, 1353 s
+            fail registers: 871 of 7979 registers' next states differ from the RTL: u_port0.u_core_ready_sync.meta, ...
+            note: 5 registers of the RTL have no partner: u_port3.u_fifo.u_wr_rst.stage[1], u_port1.u_fifo.u_wr_rst.stage[1], ...
+
+The eleven pins sit on two nets, each driven by an ``sg13g2_a22oi_1``
+(``_087981_`` at 2.746 ns and ``_088314_`` at 2.510 ns). The ``rtl``
+failure is the patch's: the four port FIFOs' write-side synchronizers, now
+on the shared ``clk_ing`` with the same inputs, are identical, synthesis
+kept one of the four, and the other ports' write sides then differ from the
+RTL's. Commit d38c5b9 gives the four write sides one synchronizer in
+``vcb``, as their read sides already have, and gives the output FIFO's write
+side its own in ``dl_out``. That patch was simulated (all seventeen bench
+runs and the four-state simulation pass) and synthesized (one
+``u_rst_port_ing`` and one ``u_dlout.u_wr_rst``), but not laid out.

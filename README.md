@@ -31,7 +31,7 @@ share that outline and the pins:
 
 | release | change | layout | sign-off | commit |
 |---|---|---|---|---|
-| 1.2 (ECO 2) | the reset and handshake repairs, on 1.1 | laid out anew from the patched RTL (run eco2-2, stopped in the ECO rounds) | **not signed off**: its layout stops in the ECO rounds on the routed design, so sign-off has not run on it | 5d912b3 (RTL and bench patches); run eco2-2 at 71d988c |
+| 1.2 (ECO 2) | the reset and handshake repairs, on 1.1 | laid out anew from the patched RTL (run eco2-2, stopped in the ECO rounds) | **not signed off**: its layout stops in the ECO rounds on the routed design, so sign-off has not run on it | d38c5b9 (RTL patch), 5d912b3 (bench patch); run eco2-2 at 71d988c |
 | 1.1 (ECO 1) | the error log, on 1.0 | ECO on 1.0's final database (run eco1-1) | **not signed off**: SIGNOFF OPEN, `equiv` open under a `tool:` row | e17a215 |
 | 1.0 | | run release-1 | **SIGNOFF PASS** | c7f3a21 |
 
@@ -39,8 +39,8 @@ Release 1.0 stays signed off (run release-1, and again in runs clean-2,
 clean-3 and clean-4). Release 1.1 is declared at e17a215 and is not signed off. Release
 1.2's RTL and bench are closed: the four repairs, their directed tests that
 fail on release 1.1 and pass after, the test in test mode, and the
-documents that state the repaired behaviour (commits 71d988c and 5d912b3).
-Its layout is open (below).
+documents that state the repaired behaviour (commits 71d988c, 5d912b3 and
+d38c5b9). Its layout is open (below).
 
 Open, in `signoff/pending`: `vcb_eco1:equiv` (a `tool:` row) and `vcb_eco1-release` for release 1.1, and `eco2-layout` for release 1.2.
 
@@ -93,15 +93,17 @@ eco2-bench-before` shows each failing on release 1.1's RTL:
 | `reset_edges` | FAIL: `ingN_ready changed to 0000 8.661 ns after a rising clk_ing edge` | PASS |
 
 The rows below come from run eco2-2 (`make eco2-layout` from an empty
-`build/flow_eco2` with the stage inputs of commit 71d988c, which later
-commits keep; `runs/eco2-2.rst`), from CI at commit 71d988c and from
-sign-off's function checks on the patched RTL.
+`build/flow_eco2` with the stage inputs of commit 71d988c; `runs/eco2-2.rst`),
+from CI at commits 71d988c and edc2966 and from sign-off's function checks
+on the patched RTL. Commit d38c5b9 changed the RTL patch after run eco2-2
+(one write-side reset synchronizer for the four port FIFOs), so the layout
+rows are of the patch before it.
 
 | target (release 1.2) | specification | measured | run |
 |---|---|---|---|
-| downlink word rate (words per `dl_ready` cycle) | 1.0 | 1.0 (5,698 of 5,698) | sign-off `bench`, patched RTL, commit 5d912b3 |
+| downlink word rate (words per `dl_ready` cycle) | 1.0 | 1.0 (5,698 of 5,698) | sign-off `bench`, patched RTL, commits 5d912b3 and d38c5b9 |
 | directed tests on release 1.1's RTL (`make eco2-bench-before`) | each fails | 4 of 4 fail, each on a check of its own | CI, commit 71d988c |
-| bench on the patched RTL (sign-off `bench`; `make eco2-bench`, 17 runs) | pass | pass | commit 5d912b3 |
+| bench on the patched RTL (sign-off `bench`; `make eco2-bench`, 17 runs) | pass | pass | commits 5d912b3 and d38c5b9 |
 | coverage and mutants (sign-off, patched RTL) | 90% lines and branches; 26 of 30 and 14 of 20 | pass; 29 of 30 and 19 of 20 (the two release survivors) | `--only coverage,mutants`, commit 5d912b3 |
 | four-state simulation of the patched RTL and of the globally placed netlist | no unknown | pass | CI, commit 71d988c |
 | floorplan, pins and chains on the globally placed design (own check) | release 1.0's rules | 44 of 44 rules pass; 8 chains of 1,001 to 1,002 flops | CI, commit 71d988c |
@@ -112,14 +114,15 @@ sign-off's function checks on the patched RTL.
 | detailed-route violations | 0 | 0 | eco2-2 |
 | ECO rounds on the routed design end with nothing to change | within three rounds | **open**: the third round still finds one load pin at 2.66 ns against its slew limit of 2.507 ns | eco2-2 |
 | whole sign-off run of the final layout, own checks | SIGNOFF PASS, all pass | **not run**: make wrote no final layout | |
+| sign-off try on a layout written by hand from the fourth ECO round | (not a sign-off) | `electrical` fails (11 pins over slew on two nets, worst 2.747 ns against 2.507), `rtl` fails (the merged write-side synchronizers that d38c5b9 removes); `slack`, `equiv`, `crossings`, `structure`, `gatesim`, `power`, `ir`, `routing`, `antenna`, `lvs` pass | eco2-2, `--out build/signoff/vcb_eco2_try` |
 
 Release 1.2 is **not signed off**. ECO 2's layout stops in the ECO rounds
 on the routed design: a net driven by an `sg13g2_a22oi_1` over about 500 um
 to five loads reaches 2.66 ns of slew at a load, against the Liberty limit
 of 2.507 ns, and the round's remedy, a buffer beside the load, leaves that
-buffer's input on the same slow net. The next step is a scripted round on
-the routed layout that buffers or sizes the driver of such a net, then
-`make signoff`. Listed beside it, though no check fails: the directed
+buffer's input on the same slow net. The next steps are a scripted round on
+the routed layout that buffers the driver of such a net, a layout of the
+RTL patch of commit d38c5b9, and `make signoff`. Listed beside it, though no check fails: the directed
 tests' reliance on fixed phases and latencies and `reset_edges` running in
 the local bench only (the verification page's known gaps), and
 `test_mode_ports` resetting only after the traffic has drained.
