@@ -77,7 +77,9 @@ eco2-layout` lays the patched copy out anew into `build/flow_eco2/`, with
 release 1.0's flow, constraints, settings, floorplan, pin placement and ECO
 rounds. Its sign-off level is `vcb_eco2`, with the same locked limits
 (`signoff/vcb_eco2.toml`). `make signoff` builds and signs off release 1.0
-and ECO 2, and at this commit it stops in ECO 2's ECO rounds (below). ECO 1's own flow and checks (`make eco1`, `eco1-frozen-check`,
+and ECO 2. With the stage inputs of commit 71d988c, ECO 2's layout stopped
+in its ECO rounds (below), and the layout of the current patch has not been
+made. ECO 1's own flow and checks (`make eco1`, `eco1-frozen-check`,
 `eco1-equiv-open`, `signoff-eco1`, `signoff/vcb_eco1.toml`) stay in the
 tree, outside `make signoff` and CI, and run at commit e17a215 (run
 clean-3); ECO 1's patches are still applied, since ECO 2 builds on them.
@@ -376,7 +378,7 @@ and rumur for the protocol models. The IHP SG13G2 kit is read from `$PDK_ROOT`.
 | `make bench` | the twelve bench runs of release 1.0 in Verilator; `make bench-selftest` runs `scrub_hold` and `last_read` on their bad inputs |
 | `make eco2-src`, `eco2-bench`, `eco2-model`, `eco2-xcheck` | ECO 1's and then ECO 2's patches applied to a copy in `build/eco2/src`, and its sixteen bench runs, model tests and four-state simulation there |
 | `make eco2-bench-before` | ECO 2's four directed tests on release 1.1's RTL with the bench patch; each must end in a failed check (`eco2-bench-before-selftest` shows the judgement failing on the repaired copy) |
-| `make eco2-layout` | ECO 2's layout: release 1.0's flow and ECO rounds on the patched copy into `build/flow_eco2/`; its final layout is `build/flow_eco2/results/ihp-sg13g2/vcb/eco/6_final.*` (at this commit the ECO rounds stop after three, so it fails there) |
+| `make eco2-layout` | ECO 2's layout: release 1.0's flow and ECO rounds on the patched copy into `build/flow_eco2/`; its final layout is `build/flow_eco2/results/ihp-sg13g2/vcb/eco/6_final.*` (run eco2-2, with the stage inputs of commit 71d988c, stopped in the ECO rounds) |
 | `make eco2-own-TARGET` | an own check or view target (`views`, `checks`, `reset-timing`, `scan-shift`, `xcheck-netlist`, `clock-schedule-final`, `sram-hold-final`, `layout-image` and their `-selftest` targets) on ECO 2's layout, with outputs in `build/*_eco2` |
 | `make eco1-src`, `eco1-bench`, `eco1-model`, `eco1-xcheck` | ECO 1's patches applied to a copy in `build/eco1/src`, and its bench, model tests and four-state simulation there |
 | `make eco1-bench-selftest` | each directed test of the error log on a copy of the RTL patch with its case broken (eight bugs, about 40 CPU-minutes, outside CI) |
@@ -395,6 +397,9 @@ and rumur for the protocol models. The IHP SG13G2 kit is read from `$PDK_ROOT`.
 `build/` holds every result and is not committed.
 
 CI (`.ci/run` in a fresh clone with an empty HOME) passed on commit
+7f50031, with ECO 2's current RTL patch, in about 25 minutes on eight
+threads beside a sign-off run (its mutant draw left only the two release
+survivors), on edc2966 in 23 minutes (1,405 s) at low priority, and on
 71d988c in 33 minutes (1,969 s) on four threads at low priority, beside
 ECO 2's layout on eight threads; its flow group now runs ECO 2's flow
 through global placement and release 1.0's through the floorplan. Before
