@@ -397,7 +397,7 @@ and rumur for the protocol models. The IHP SG13G2 kit is read from `$PDK_ROOT`.
 `build/` holds every result and is not committed.
 
 CI (`.ci/run` in a fresh clone with an empty HOME) passed on commit
-7f50031, with ECO 2's current RTL patch, in about 25 minutes on eight
+7f50031, with ECO 2's current RTL patch, in 23 minutes on eight
 threads beside a sign-off run (its mutant draw left only the two release
 survivors), on edc2966 in 23 minutes (1,405 s) at low priority, and on
 71d988c in 33 minutes (1,969 s) on four threads at low priority, beside
