@@ -738,16 +738,16 @@ while they are low. The recovery times count from the release of the pin.
      - ``ingN_ready``, ``dl_valid``, ``cmp_ready`` and ``mmc_valid`` are
        low, ``ingN_ready`` from the second or third rising ``clk_ing`` edge
        after the assertion and ``dl_valid`` from the second or third rising
-       ``clk_dl`` edge. Halfwords taken before then belong to the packet that
-       is dropped. Every buffered packet, frame and pass-through beat (at
+       ``clk_dl`` edge. Halfwords taken before then are lost with the port
+       FIFO. Every buffered packet, frame and pass-through beat (at
        most four) is lost. AXI keeps working, ``STATUS[0]`` reads 1, counters read 0,
        the error log reads invalid, and the other registers keep their
        values.
      - ``cmp_ready`` is high within 4 cycles. ``ingN_ready`` rises once the
        sweep has ended, within 5.0 us. The downlink resumes within 6.0 us
        with word 0 of a frame, and every channel and the idle frames count
-       again from 0. The packet that an instrument was sending is dropped,
-       and ``PORT_DROPPED`` counts it when the packer takes the next header,
+       again from 0. The packet that an instrument was sending when
+       ``ingN_ready`` fell is dropped, and ``PORT_DROPPED`` counts it when the packer takes the next header,
        which the parser has marked. A drop whose marked header is cleared
        from the port FIFO by a second core reset is not counted. Every
        packet whose header is taken after the sweep is delivered.

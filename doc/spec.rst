@@ -750,8 +750,9 @@ with no clock edge needed. The core reset reaches ``ingN_ready`` and
 the second or third rising edge of ``clk_ing`` after ``rst_core_n`` is
 asserted, and ``dl_valid`` at the second or third rising edge of ``clk_dl``,
 each together with the FIFO side behind it. A halfword taken before then
-goes into the port FIFO and is cleared with it, and the parser counts it as
-part of the cut packet. The interface specification gives each reset's
+goes into the port FIFO and is cleared with it, and the parser tracks the
+packet boundaries through it, so the packet cut is the one in progress when
+``ingN_ready`` falls. The interface specification gives each reset's
 outcome at the ports and the time to recover.
 
 What each reset does alone
@@ -1455,24 +1456,12 @@ that register.
 Design
 ------
 
-The framer takes the start of a frame with cells only while the frame
-reader holds the frame's first data word (section Frame reader and framer).
-After a downlink reset the reader is still discarding the aborted frame's
-reads when the next descriptor comes, and the framer used to write words 0
-and 1 into the empty output FIFO and then wait for data, so the downlink ran
-dry after word 1.
-
-A channel's idle timer stays at 0 while the channel has no open cell
-(section Flush). Up to 7 bytes of a packet wait in the packer's partial word
-for the cell, and a packet that ends there leaves the channel between
-packets, so a timer that ran during the wait flushed the cell as soon as it
-was granted.
-
-The AXI slave lowers ``s_axi_awready`` and ``s_axi_wready`` from a write's
-handshake until its response has been taken, and ``s_axi_arready`` likewise
-for a read. The holding registers alone used to decide, so a second write
-and a read could be taken behind a waiting response, and the read then went
-ahead of the write.
+The rules that changed are stated where they belong: the framer's start of
+a frame with cells (section Frame reader and framer), the idle timer of a
+channel without an open cell (section Flush), the reset crossings into each
+FIFO side (section Resets), and the AXI slave's ready signals while a
+response waits (interface specification, section Register interface). What
+follows is given only here.
 
 A reset reaches the far side of each asynchronous FIFO only as the data
 input of that side's reset synchronizer (section Resets). ``vcb_reset_sync``
@@ -1488,7 +1477,7 @@ side while the instrument is idle) still sees the reset. The four port
 FIFOs share one synchronizer for their write sides (``u_rst_port_ing``) and
 one for their read sides (``u_rst_port``), which also keeps synthesis from
 merging four identical copies. In ``test_mode`` both reset inputs pass
-straight through, as before.
+straight through.
 
 How the change is built
 -----------------------
