@@ -9,7 +9,8 @@ RTL_FILES ?= rtl/vcb_pkg.sv $(filter-out rtl/vcb_pkg.sv,$(sort $(wildcard rtl/*.
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=flow/config.mk WORK_HOME=$(FLOW_WORK) FLOW_HOME=$(FLOW_HOME) \
 	NUM_CORES=$(NUM_CORES) VCB_RTL="$(RTL_FILES)" \
-	$(if $(PIN_POSITIONS),PRE_IO_PLACEMENT_TCL=flow/pins_fixed.tcl VCB_PIN_POSITIONS=$(CURDIR)/$(PIN_POSITIONS))
+	$(if $(PIN_POSITIONS),PRE_IO_PLACEMENT_TCL=flow/pins_fixed.tcl VCB_PIN_POSITIONS=$(CURDIR)/$(PIN_POSITIONS)) \
+	$(if $(CTS_POST_TCL),POST_CTS_TCL=$(CTS_POST_TCL))
 RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/vcb/base
 RELEASE_FINAL = $(FLOW_WORK)/results/ihp-sg13g2/vcb/eco
 REPORTS = $(FLOW_WORK)/reports/ihp-sg13g2/vcb/base
@@ -42,7 +43,8 @@ FLOORPLAN_HASH := $(call chain_hash,$(SYNTH_HASH) $(call content_hash,flow/floor
 PLACE_GP_HASH := $(call chain_hash,$(FLOORPLAN_HASH) $(call content_hash,flow/pins.tcl flow/scan_stitch.tcl flow/port_buffers.tcl flow/supplies.tcl) $(call section_hash,Placement) \
 	$(if $(PIN_POSITIONS),$(call content_hash,flow/pins_fixed.tcl $(PIN_POSITIONS))))
 PLACE_HASH := $(call chain_hash,$(PLACE_GP_HASH))
-CTS_HASH := $(call chain_hash,$(PLACE_HASH) $(call content_hash,flow/cts_pre.tcl flow/cts_post.tcl flow/reset_tree.tcl flow/clock_tree.tcl flow/clock_wires.tcl flow/shift_hold.tcl constraints/vcb_func.sdc constraints/vcb_shift.sdc) $(call section_hash,Clock tree))
+CTS_HASH := $(call chain_hash,$(PLACE_HASH) $(call content_hash,flow/cts_pre.tcl flow/cts_post.tcl flow/reset_tree.tcl flow/clock_tree.tcl flow/clock_wires.tcl flow/shift_hold.tcl constraints/vcb_func.sdc constraints/vcb_shift.sdc) $(call section_hash,Clock tree) \
+	$(if $(CTS_POST_TCL),$(call content_hash,$(CTS_POST_TCL) flow/sram_trim.tcl)))
 GRT_HASH := $(call chain_hash,$(CTS_HASH) $(call content_hash,flow/fastroute.tcl flow/supplies.tcl) $(call section_hash,Global routing))
 ROUTE_HASH := $(call chain_hash,$(GRT_HASH) $(call section_hash,Detailed routing))
 FINISH_HASH := $(call chain_hash,$(ROUTE_HASH) $(call section_hash,Finishing))
@@ -566,7 +568,7 @@ eco2-bench: eco2-src
 # nets; a round then mends more, so four are allowed
 ECO2_FLOW_WORK = build/flow_eco2
 ECO2_VARS = FLOW_WORK=$(ECO2_FLOW_WORK) RTL_FILES="$(ECO2_RTL)" ECO_SCRIPT=flow/eco_round.tcl ECO_ROUNDS="1 2 3 4" \
-	PIN_POSITIONS=flow/eco2_pins.tcl
+	PIN_POSITIONS=flow/eco2_pins.tcl CTS_POST_TCL=flow/cts_post_trim.tcl
 eco2-layout: eco2-src
 	$(MAKE) --no-print-directory $(ECO2_VARS) eco
 

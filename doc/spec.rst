@@ -1491,14 +1491,23 @@ Instead ``make eco2-layout`` lays the patched copy out anew into
 ``build/flow_eco2/``, with release 1.0's flow, constraints, settings and
 floorplan. Every pin is placed at its position in release 1.0's layout,
 which ``make eco2-pins`` writes to ``flow/eco2_pins.tcl``, since the pin
-placer would otherwise order the pins of each edge by the new netlist. Its
+placer would otherwise order the pins of each edge by the new netlist.
+After the clock tree is finished, and before the timing repair, its SRAM
+clock chains are trimmed (``flow/cts_post_trim.tcl`` sources
+``flow/sram_trim.tcl``): one change at a time, a pad stage of a chain takes
+another buffer or delay cell, or a stage is added or removed, whichever
+brings the pin closest to the skew schedule's latency at the slow corner on
+placement estimates, until each SRAM clock pin is within 20 ps of it (the
+stage's log warns of a pin left further off). Whole ``sg13g2_buf_4`` stages
+of about 0.14 ns, which the clock tree's finishing adds, leave a chain up to
+a stage off, and routing adds more where a chain goes round a macro. Its
 ECO rounds on the routed design check every
 signal net, where release 1.0's check the SRAM nets alone: a pin within 3%
 of a Liberty limit at the slow corner gets a buffer beside its driver, or,
 at an SRAM input over its slew limit, beside the pin. The same rounds judge
 hold at the fast corner in each mode under the sign-off constraints, one
 mode in a timing session of its own (``flow/eco_hold.tcl``): an endpoint
-with less than 5 ps of hold slack gets a delay cell
+with less than 10 ps of hold slack gets a delay cell
 (``sg13g2_dlygate4sd1_1``) beside it, provided its setup slack at the slow
 corner is at least 1 ns in both modes; otherwise the round stops. The flow
 repairs shift hold after the clock tree, and a port budget is set against

@@ -11,9 +11,11 @@
 # round judges the loads again. Hold is judged too, at the fast corner in
 # each mode with sign-off's constraints (flow/eco_hold.tcl, a session a mode,
 # since with several corners loaded clock latencies mix): an endpoint under
-# 5 ps of hold slack gets a delay cell beside it, if its setup slack at slow
-# in both modes leaves room for the cell; if not, the round stops. Clock nets are left to the clock tree and
-# stop the round. Only the new cells are placed, only the touched nets are
+# 10 ps of hold slack gets a delay cell beside it, if its setup slack at slow
+# in both modes leaves room for the cell; if not, the round stops. These
+# sessions read hold 4 to 5 ps away from sign-off (run eco2-4), so the
+# threshold is twice that. Clock nets are left to the clock tree and stop
+# the round. Only the new cells are placed, only the touched nets are
 # routed again, and the result is the eco variant's 6_1_fill. A round with
 # nothing to change copies its input. The edits follow flow/eco.tcl, which
 # release 1.0's ECO rounds run over SRAM nets alone.
@@ -121,7 +123,7 @@ puts "ECO: $nets nets checked, [dict size $drive] drivers and [dict size $loads]
 # Hold, in sessions of their own: each writes "pin slack" lines and a last
 # line "end N"; a session that fails, or a file without that line, stops
 # the round
-set hold_below 0.005
+set hold_below 0.010
 set hold_cell sg13g2_dlygate4sd1_1
 set setup_room 1.0
 set openroad [expr {[info exists ::env(OPENROAD_EXE)] ? $::env(OPENROAD_EXE) : "openroad"}]
