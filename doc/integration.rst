@@ -30,7 +30,7 @@ Revision 1.2 is laid out anew from the patched RTL, so its scan chains,
 timing models, netlists and parasitics are those of its own layout (``make
 eco2-own-views`` writes them to ``build/views_eco2``). Its flow places
 every pin at release 1.0's position, and ``make lef-pins`` finds the
-abstract's 536 pins equal to release 1.0's (run eco2-4), so its abstract
+abstract's 536 pins equal to release 1.0's (runs eco2-4 and eco2-5), so its abstract
 replaces release 1.0's or 1.1's in the chip.
 
 Clocks
@@ -421,7 +421,7 @@ vectorless activity.
 Figures of revision 1.2
 =======================
 
-Run eco2-4 laid out revision 1.2 (stage inputs of commit 4dd0cdc, see its
+Run eco2-5 laid out revision 1.2 (stage inputs of commit ea36c17, see its
 run record), with every pin at release 1.0's position. Figures marked as estimates rest on the typical
 corner only or on vectorless activity.
 
@@ -433,44 +433,44 @@ corner only or on vectorless activity.
      - Value
      - Run
    * - ``clk_core`` register latency, slow and fast
-     - mean 2.414 ns (2.213 to 2.678), 1.073 ns (0.964 to 1.219)
-     - eco2-4
+     - mean 2.413 ns (2.216 to 2.675), 1.071 ns (0.966 to 1.215)
+     - eco2-5
    * - ``clk_cfg`` register latency, slow and fast
-     - mean 2.319 ns (2.296 to 2.450), 1.002 ns (0.991 to 1.054)
-     - eco2-4
+     - mean 2.325 ns (2.303 to 2.457), 1.004 ns (0.994 to 1.057)
+     - eco2-5
    * - ``clk_ing`` register latency, slow and fast
-     - mean 2.406 ns (2.333 to 2.510), 1.033 ns (1.000 to 1.095)
-     - eco2-4
+     - mean 2.409 ns (2.339 to 2.513), 1.035 ns (1.003 to 1.096)
+     - eco2-5
    * - ``clk_dl`` register latency, slow and fast
-     - mean 2.326 ns (2.313 to 2.438), 0.997 ns (0.991 to 1.033)
-     - eco2-4
-   * - SRAM clock pins, slow (plan 1.314 ns) and fast (plan 0.613 ns)
-     - -41 to +143 ps and -67 to +25 ps from plan (the skew table of ``make views``; ``make clock-schedule-final`` reads +0.150 ns for ``u_qm.u_free.u_mem/A_CLK`` at slow, just past its 150 ps)
-     - eco2-4
+     - mean 2.326 ns (2.313 to 2.438), 0.998 ns (0.991 to 1.033)
+     - eco2-5
+   * - SRAM clock pins, slow (plan 1.313 ns) and fast (plan 0.611 ns)
+     - -39 to +105 ps and -65 to +6 ps from plan (the skew table of ``make views``; ``make clock-schedule-final`` reads -16 to +112 ps and -66 to +19 ps)
+     - eco2-5
    * - Worst clock-network pin slew, slow and fast
      - 0.188 ns and 0.131 ns (limit 0.25 ns)
-     - eco2-4
+     - eco2-5
    * - Setup slack, ``func``, slow
-     - +0.146 ns
-     - eco2-4
+     - +0.236 ns
+     - eco2-5
    * - Hold slack, fast
-     - +0.048 ns in ``func``, +0.004 ns in ``shift``
-     - eco2-4
+     - +0.051 ns in ``func``, +0.009 ns in ``shift``
+     - eco2-5
    * - Scan chains
      - 8 chains of 1,001 to 1,002 flops, shift simulation passes with every
        flop at its defined position
-     - eco2-4
+     - eco2-5
    * - Static IR drop per rail, from the TopMetal1 pins
      - ``VDD`` 1.28 mV (0.107%), ``VSS`` 1.20 mV (0.10%), sign-off ``ir``
-     - eco2-4
+     - eco2-5
    * - Current density against the technology LEF's DC limits (estimate,
        vectorless activity of 0.2)
      - worst ratio 0.263 (``VDD``, Metal1)
-     - eco2-4
+     - eco2-5
    * - Power in the sustained workload (estimate, typical corner)
      - 83.0 mW
-     - eco2-4
+     - eco2-5
    * - Timing models against flat timing (20 ps or 3%)
      - 1,026 arcs a mode and corner, every one within tolerance. The
        largest difference is 1.5 ps at slow and 0.9 ps at fast.
-     - eco2-4
+     - eco2-5

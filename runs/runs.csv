@@ -27,3 +27,4 @@ eco2-2,2026-12-27,71d988c,5_route,-0.000,-0.000,n/a,0,0,n/a,n/a
 clean-4,2026-12-27,71d988c,6_final,0.243,0.000,0.022,0,0,n/a,n/a
 eco2-3,2026-12-28,d522958,6_final,0.168,0.000,0.020,0,0,1067120,63426
 eco2-4,2026-12-28,4dd0cdc,6_final,0.146,0.000,0.004,0,0,1066370,63483
+eco2-5,2026-12-28,ea36c17,6_final,0.236,0.000,0.009,0,0,1066360,63482

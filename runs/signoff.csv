@@ -36,17 +36,17 @@ vcb_eco1,wire_length_um,4.53157e+06
 vcb_eco2,bench_cycles,33963
 vcb_eco2,bench_dl_cycles,5698
 vcb_eco2,bench_dl_words,5698
-vcb_eco2,cell_area_um2,1.06637e+06
+vcb_eco2,cell_area_um2,1.06636e+06
 vcb_eco2,core_area_um2,3.44179e+06
 vcb_eco2,die_area_um2,3.52504e+06
 vcb_eco2,dl_word_rate,1
 vcb_eco2,excepted_endpoints,5222
 vcb_eco2,exceptions,22
-vcb_eco2,hold_slack_ns,0.004296
+vcb_eco2,hold_slack_ns,0.00883
 vcb_eco2,max_delays_ns,54.999
 vcb_eco2,period_ns,8.333
-vcb_eco2,power_mw,83.0119
-vcb_eco2,setup_slack_ns,0.145649
+vcb_eco2,power_mw,83.0187
+vcb_eco2,setup_slack_ns,0.236192
 vcb_eco2,synth_cells,91631
 vcb_eco2,timed_endpoints,38310
-vcb_eco2,wire_length_um,4.60061e+06
+vcb_eco2,wire_length_um,4.60022e+06

@@ -31,26 +31,24 @@ share that outline and the pins:
 
 | release | change | layout | sign-off | commit |
 |---|---|---|---|---|
-| 1.2 (ECO 2) | the reset and handshake repairs, on 1.1 | laid out anew from the patched RTL with release 1.0's pins (run eco2-4) | **SIGNOFF PASS** of level `vcb_eco2`, `--record` and `--release` (run eco2-4); one own check, `clock-schedule-final`, misses by under 1 ps | d38c5b9 (RTL patch), 5d912b3 (bench patch); run eco2-4 at 4dd0cdc |
+| 1.2 (ECO 2) | the reset and handshake repairs, on 1.1 | laid out anew from the patched RTL with release 1.0's pins and its SRAM clock chains trimmed (run eco2-5) | **SIGNOFF PASS** of level `vcb_eco2`, `--record` and `--release` (run eco2-5); every own check passes | d38c5b9 (RTL patch), 5d912b3 (bench patch); run eco2-5 at ea36c17 |
 | 1.1 (ECO 1) | the error log, on 1.0 | ECO on 1.0's final database (run eco1-1) | **not signed off**: SIGNOFF OPEN, `equiv` open under a `tool:` row | e17a215 |
 | 1.0 | | run release-1 | **SIGNOFF PASS** | c7f3a21 |
 
 Release 1.0 stays signed off (run release-1, and again in runs clean-2,
 clean-3, clean-4 and eco2-4). Release 1.1 is declared at e17a215 and is not
-signed off. Release 1.2 is declared at commit 4dd0cdc from run eco2-4: the
+signed off. Release 1.2 is declared at commit ea36c17 from run eco2-5: the
 four repairs, their directed tests that fail on release 1.1 and pass after,
 the test in test mode, and the documents that state the repaired behaviour
 (commits 71d988c, 5d912b3 and d38c5b9), laid out with every pin at release
 1.0's position (`make lef-pins`: 536 of 536 pins equal) and signed off by
-`signoff` (SIGNOFF PASS, then SIGNOFF PASS with `--release`). Every own
-check of `make signoff-eco2` passes but one: `clock-schedule-final` reads
-the free-list SRAM's port A clock pin at +0.150 ns from its plan at slow, a
-fraction of a picosecond past the specification's 150 ps, so `make
-signoff-eco2` and `make signoff` exit with an error.
+`signoff` (SIGNOFF PASS, then SIGNOFF PASS with `--release`), with every
+own check of `make signoff-eco2` passing. Run eco2-4's layout (stage inputs
+of 4dd0cdc), which release 1.2 named first, missed the skew schedule by a
+fraction of a picosecond at one SRAM clock pin; run eco2-5 replaces it.
 
 Open, in `signoff/pending`: `vcb_eco1:equiv` (a `tool:` row) and
-`vcb_eco1-release` for release 1.1, and `eco2-clock-schedule` for release
-1.2.
+`vcb_eco1-release`, both for release 1.1.
 
 ## Release 1.2 (ECO 2, the reset and handshake repairs)
 
@@ -87,8 +85,13 @@ position in release 1.0's layout (`flow/eco2_pins.tcl`, written by `make
 eco2-pins`), and ECO rounds that check every signal net
 (`flow/eco_round.tcl`): a pin within 3% of a Liberty limit gets a buffer
 beside its driver, or beside itself at an SRAM input, and an endpoint under
-5 ps of hold slack at fast, in either mode, gets a delay cell beside it
-(`flow/eco_hold.tcl` times each mode in a session of its own). Its sign-off level
+10 ps of hold slack at fast, in either mode, gets a delay cell beside it
+(`flow/eco_hold.tcl` times each mode in a session of its own). Its clock-tree
+stage trims the SRAM clock chains after the tree is finished
+(`flow/cts_post_trim.tcl` and `flow/sram_trim.tcl`): one pad stage at a time
+takes another buffer or delay cell, or a stage is added or removed, until
+each SRAM clock pin is within 20 ps of its planned latency at slow on
+placement estimates. Its sign-off level
 is `vcb_eco2`, with the same locked limits (`signoff/vcb_eco2.toml`).
 `make signoff` builds and signs off release 1.0 and ECO 2. ECO 1's own flow and checks (`make eco1`, `eco1-frozen-check`,
 `eco1-equiv-open`, `signoff-eco1`, `signoff/vcb_eco1.toml`) stay in the
@@ -105,44 +108,46 @@ eco2-bench-before` shows each failing on release 1.1's RTL:
 | `axi_response_wait` | FAIL: `s_axi_awready high while the write taken at 5070.631 ns waits for its response` | PASS |
 | `reset_edges` | FAIL: `ingN_ready changed to 0000 8.661 ns after a rising clk_ing edge` | PASS |
 
-The rows below come from run eco2-4 (`make signoff NUM_CORES=8
-SIGNOFF_RECORD=--record` from an empty build at commit 9781369, then `make
-eco2-layout` and `make signoff-eco2 SIGNOFF_RECORD=--record` at 4dd0cdc,
-whose ECO rounds judge hold too, and `signoff run signoff/vcb_eco2.toml
---release`; `runs/eco2-4.rst`), from CI and from sign-off's function checks
-on the patched RTL.
+The rows below come from run eco2-5 (`make eco2-layout NUM_CORES=8` at
+commit ea36c17 on run eco2-4's build, then `make signoff-eco2
+SIGNOFF_RECORD=--record` and `signoff run signoff/vcb_eco2.toml --release`
+on its layout; `runs/eco2-5.rst`), from CI and from sign-off's function
+checks on the patched RTL. CI passed on commit ea36c17 (11 minutes).
 
 | target (release 1.2) | specification | measured | run |
 |---|---|---|---|
-| downlink word rate (words per `dl_ready` cycle) | 1.0 | 1.0 (5,698 of 5,698) | eco2-4 (sign-off `bench`) |
-| directed tests on release 1.1's RTL (`make eco2-bench-before`) | each fails | 4 of 4 fail, each on a check of its own | eco2-4, CI at 9781369 |
-| bench on the patched RTL (sign-off `bench`; `make eco2-bench`, 17 runs) | pass | pass | eco2-4; commit d38c5b9 |
-| coverage and mutants (sign-off, patched RTL) | 90% lines and branches; 26 of 30 and 14 of 20 | pass; 29 of 30 and 19 of 20 (the two release survivors) | eco2-4 |
-| four-state simulation of the patched RTL and of the final netlist | no unknown | pass | eco2-4 |
-| pins at release 1.0's positions (`make eco2-pins-check`; `make lef-pins` on the abstract) | equal | 534 of 534 placed there; 536 of 536 abstract pins equal | eco2-4 |
-| global-route overflow | 0 | 0 | eco2-4 |
-| setup after global route (flow's parasitics) | near 0 | 0.00 ns | eco2-4 |
-| detailed-route violations | 0 | 0 | eco2-4 |
-| ECO rounds on the routed design end with nothing to change | within four rounds | the third round (19 drivers, 1 SRAM input and 1 hold endpoint in the first, 1 SRAM input in the second) | eco2-4 |
-| setup slack, func, slow (sign-off) | 0 or better | +0.146 ns | eco2-4 |
-| hold slack, fast (sign-off) | 0 or better | +0.048 ns func, +0.004 ns shift | eco2-4 |
-| final netlist against the patched RTL (sign-off `rtl`), crossings | every register paired, every crossing listed | 7 of 7 and 8 of 8 items pass | eco2-4 |
-| DRC, LVS, antenna, electrical, IR, power (sign-off) | clean | pass (IR 0.107% on `VDD`, 0.10% on `VSS`; power 83.0 mW, an estimate at the typical corner) | eco2-4 |
-| whole sign-off run | SIGNOFF PASS | SIGNOFF PASS (30 checks, `record` written); `--release`: SIGNOFF PASS (31 checks, `record` within 2%) | eco2-4 |
-| own checks of `make signoff-eco2` (views, skew schedule, SRAM hold, reset timing, hold-buffer share, current density, scan shift, four-state netlist simulation) | pass | pass but one; views within 1.5 ps of flat timing, hold buffers 0.10% of cell area, SRAM hold 0.134 ns or more at fast | eco2-4 |
-| SRAM clock pins against plan (`make clock-schedule-final`) | within 150 ps | **fail** at one pin: `u_qm.u_free.u_mem/A_CLK` +0.150 ns at slow (the skew table of `make views`: -41 to +143 ps slow, -67 to +25 ps fast) | eco2-4 |
+| downlink word rate (words per `dl_ready` cycle) | 1.0 | 1.0 (5,698 of 5,698) | eco2-5 (sign-off `bench`) |
+| directed tests on release 1.1's RTL (`make eco2-bench-before`) | each fails | 4 of 4 fail, each on a check of its own | eco2-5, CI at ea36c17 |
+| bench on the patched RTL (sign-off `bench`; `make eco2-bench`, 17 runs) | pass | pass | eco2-5; commit d38c5b9 |
+| coverage and mutants (sign-off, patched RTL) | 90% lines and branches; 26 of 30 and 14 of 20 | pass; 100% lines, 99.6% branches; 29 of 30 and 19 of 20 (the two release survivors) | eco2-5 |
+| four-state simulation of the patched RTL and of the final netlist | no unknown | pass | eco2-5 |
+| pins at release 1.0's positions (`make eco2-pins-check`; `make lef-pins` on the abstract) | equal | 534 of 534 placed there; 536 of 536 abstract pins equal | eco2-5 |
+| SRAM clock chains after the trim (placement estimates, slow) | within 20 ps of plan | -18 to +19 ps (10 changes) | eco2-5 |
+| global-route overflow | 0 | 0 | eco2-5 |
+| setup after global route (flow's parasitics) | near 0 | +0.006 ns after repair (-0.703 before, 76 endpoints) | eco2-5 |
+| detailed-route violations | 0 | 0 | eco2-5 |
+| ECO rounds on the routed design end with nothing to change | within four rounds | the second round (18 drivers and 1 hold endpoint in the first) | eco2-5 |
+| setup slack, func, slow (sign-off) | 0 or better | +0.236 ns | eco2-5 |
+| hold slack, fast (sign-off) | 0 or better | +0.051 ns func, +0.009 ns shift | eco2-5 |
+| final netlist against the patched RTL (sign-off `rtl`), crossings | every register paired, every crossing listed | 7 of 7 and 8 of 8 items pass | eco2-5 |
+| DRC, LVS, antenna, electrical, IR, power (sign-off) | clean | pass (IR 0.107% on `VDD`, 0.10% on `VSS`; worst slew 0.572 ns at an SRAM input, limit 0.595; power 83.0 mW, an estimate at the typical corner) | eco2-5 |
+| whole sign-off run | SIGNOFF PASS | SIGNOFF PASS (30 checks, `record` written); `--release`: SIGNOFF PASS (31 checks, `record` 19 of 19) | eco2-5 |
+| own checks of `make signoff-eco2` (views, skew schedule, SRAM hold, reset timing, hold-buffer share, clock-pin slew, current density, scan shift, four-state netlist simulation) | pass | all pass; views within 1.5 ps of flat timing, hold buffers 0.10% of cell area, SRAM hold 0.133 ns or more at fast, clock-pin slew 0.188 ns slow | eco2-5 |
+| SRAM clock pins against plan (`make clock-schedule-final`) | within 150 ps | -16 to +112 ps slow, -66 to +19 ps fast (the skew table of `make views`: -39 to +105 ps and -65 to +6 ps) | eco2-5 |
 
-`doc/layout_eco2.png` shows run eco2-4's final layout (`make
+`doc/layout_eco2.png` shows run eco2-5's final layout (`make
 eco2-own-layout-image`).
 
-The ECO rounds keep the clock tree, so the clock-schedule miss can be
-mended only from the clock-tree stage on, which this run did not do.
-Listed beside it, though no check fails: shift hold at fast is +0.004 ns at
-a write-pointer synchronizer of port 0 (`u_port0.u_fifo.u_wr_gray_sync`),
-where run eco2-3 had +0.020; the directed tests' reliance on fixed phases
-and latencies and `reset_edges` running in the local bench only (the
-verification page's known gaps), and `test_mode_ports` resetting only after
-the traffic has drained.
+Listed, though no check fails: shift hold at fast is +0.009 ns at a
+write-pointer synchronizer of port 0 (`u_port0.u_fifo.u_wr_gray_sync`); the
+ECO rounds' hold sessions read it about 4 ps higher than sign-off, so their
+threshold of 10 ps did not reach it. The free-list SRAM's clock pins come
+out 77 to 96 ps later after routing than on the trim's placement estimates,
+since their chain's wire goes round the link SRAM, which the estimate does
+not see; the trim does not correct for that. Also listed: the directed
+tests' reliance on fixed phases and latencies and `reset_edges` running in
+the local bench only (the verification page's known gaps), and
+`test_mode_ports` resetting only after the traffic has drained.
 
 ## Release 1.1 (ECO 1, the error log)
 
@@ -214,7 +219,8 @@ setting raises the limit), where the layout keeps release 1.0's XOR trees
 and the resynthesized netlist groups them otherwise. Tried again with
 signoff 1.6d in run clean-2, and once more on that run's build
 (`--only equiv`, `runs/clean-2.rst`), in run clean-3, and on ECO 1's layout
-rebuilt beside runs eco2-3 and eco2-4 (`--only equiv`, 730 s in eco2-4), it
+rebuilt beside runs eco2-3 and eco2-4 (`--only equiv`, 730 s in eco2-4), and
+once more on that layout in the session of run eco2-5 (639 s), it
 left the same 28 registers undecided and no others. The project's own `make eco1-equiv-open` stands in for those 28
 registers only: it proves their next states on the final netlist equal to
 the resynthesized netlist by ABC fraiging and then a BDD a cone (28 of 28
@@ -287,7 +293,7 @@ fast corners, and every own script in `make signoff` passed, the comparison
 of the timing models with flat timing included (largest difference 1.5 ps,
 where run rebuild-1 had 33.7 ps), with `signoff/pending` empty. The design is
 **signed off** at commit c7f3a21 (release 1.0). The rows that `signoff/pending`
-holds now are release 1.1's and release 1.2's (above). `make signoff` from an empty
+holds now are release 1.1's (above). `make signoff` from an empty
 `build/` at commits dc45fb3 (run clean-2) and e17a215 (run clean-3) signed
 release 1.0 off again with the same figures.
 
@@ -394,7 +400,7 @@ and rumur for the protocol models. The IHP SG13G2 kit is read from `$PDK_ROOT`.
 | `make bench` | the twelve bench runs of release 1.0 in Verilator; `make bench-selftest` runs `scrub_hold` and `last_read` on their bad inputs |
 | `make eco2-src`, `eco2-bench`, `eco2-model`, `eco2-xcheck` | ECO 1's and then ECO 2's patches applied to a copy in `build/eco2/src`, and its sixteen bench runs, model tests and four-state simulation there |
 | `make eco2-bench-before` | ECO 2's four directed tests on release 1.1's RTL with the bench patch; each must end in a failed check (`eco2-bench-before-selftest`, run at commit 9781369, shows the judgement failing on the repaired copy, where the four tests pass) |
-| `make eco2-layout` | ECO 2's layout: release 1.0's flow on the patched copy into `build/flow_eco2/`, with release 1.0's pin positions and ECO rounds over every signal net; its final layout is `build/flow_eco2/results/ihp-sg13g2/vcb/eco/6_final.*` (run eco2-4, with the stage inputs of commit 4dd0cdc) |
+| `make eco2-layout` | ECO 2's layout: release 1.0's flow on the patched copy into `build/flow_eco2/`, with release 1.0's pin positions and ECO rounds over every signal net; its final layout is `build/flow_eco2/results/ihp-sg13g2/vcb/eco/6_final.*` (run eco2-5, with the stage inputs of commit ea36c17) |
 | `make eco2-pins`, `eco2-pins-check` | write `flow/eco2_pins.tcl` from release 1.0's pin placement, and compare ECO 2's placed pins with it (`eco2-pins-check-selftest` moves one pin, which must fail) |
 | `make eco2-own-TARGET` | an own check or view target (`views`, `checks`, `reset-timing`, `scan-shift`, `xcheck-netlist`, `clock-schedule-final`, `sram-hold-final`, `layout-image` and their `-selftest` targets) on ECO 2's layout, with outputs in `build/*_eco2` |
 | `make eco1-src`, `eco1-bench`, `eco1-model`, `eco1-xcheck` | ECO 1's patches applied to a copy in `build/eco1/src`, and its bench, model tests and four-state simulation there |
